@@ -87,11 +87,13 @@ set status_outputs [get_ports {pm_idle pm_idle_count[*]}]
 set_output_delay {*}$refclk_edge -max 4000 $status_outputs
 set_output_delay {*}$refclk_edge -min 0 $status_outputs
 
-# Scan ports (west edge). Chains 0 to 19 run on sclk and chain 20 on refclk, and each
-# port gets a fifth of its clock's period in every mode.
+# Scan ports (west edge). Chains 0 to 26 run on sclk (0 to 15 through the
+# partitions, 16 to 26 through the top's own registers) and chain 27 on
+# refclk, and each port gets a fifth of its clock's period in every mode.
+set refclk_chain 27
 set sclk_scan_in {}
 set sclk_scan_out {}
-for {set chain 0} {$chain < 20} {incr chain} {
+for {set chain 0} {$chain < $refclk_chain} {incr chain} {
     lappend sclk_scan_in "scan_in\[$chain\]"
     lappend sclk_scan_out "scan_out\[$chain\]"
 }
@@ -102,10 +104,10 @@ set_output_delay {*}$sclk_edge -max $sclk_scan_budget [get_ports $sclk_scan_out]
 set_output_delay {*}$sclk_edge -min 0 [get_ports $sclk_scan_out]
 
 set refclk_scan_budget [expr {$refclk_period / 5}]
-set_input_delay {*}$refclk_edge -max $refclk_scan_budget [get_ports {scan_in[20]}]
-set_input_delay {*}$refclk_edge -min 0 [get_ports {scan_in[20]}]
-set_output_delay {*}$refclk_edge -max $refclk_scan_budget [get_ports {scan_out[20]}]
-set_output_delay {*}$refclk_edge -min 0 [get_ports {scan_out[20]}]
+set_input_delay {*}$refclk_edge -max $refclk_scan_budget [get_ports "scan_in\[$refclk_chain\]"]
+set_input_delay {*}$refclk_edge -min 0 [get_ports "scan_in\[$refclk_chain\]"]
+set_output_delay {*}$refclk_edge -max $refclk_scan_budget [get_ports "scan_out\[$refclk_chain\]"]
+set_output_delay {*}$refclk_edge -min 0 [get_ports "scan_out\[$refclk_chain\]"]
 
 # Free scan enable of the layout flow
 if {$free_scan_en} {

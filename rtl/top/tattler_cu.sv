@@ -26,8 +26,8 @@ module tattler_cu (
   output logic         pm_idle,
   output logic [31:0]  pm_idle_count,
   input  logic         scan_en,
-  input  logic [20:0]  scan_in,
-  output logic [20:0]  scan_out
+  input  logic [27:0]  scan_in,
+  output logic [27:0]  scan_out
 );
 
   logic              rst_n;
@@ -351,6 +351,6 @@ module tattler_cu (
   );
 
   // Tie the top's chains, which are stitched after placement
-  assign scan_out[20:16] = 5'b00000;
+  assign scan_out[27:16] = 12'h000;
 
 endmodule

@@ -41,7 +41,7 @@ module own_reset_harness;
   logic         st_ready = 1'b1;
   logic         pm_idle;
   logic [31:0]  pm_idle_count;
-  logic [20:0]  scan_out;
+  logic [27:0]  scan_out;
 
   always #(SCLK_PERIOD / 2.0) sclk = ~sclk;
 
@@ -77,7 +77,7 @@ module own_reset_harness;
     .pm_idle       (pm_idle),
     .pm_idle_count (pm_idle_count),
     .scan_en       (1'b0),
-    .scan_in       (21'd0),
+    .scan_in       (28'd0),
     .scan_out      (scan_out)
   );
 
