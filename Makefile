@@ -235,6 +235,22 @@ check-floorplan: $(addprefix floorplan-rules-,$(LEVELS))
 test:
 	$(PYTHON) scripts/run_checks.py --cores $(NUM_CORES)
 
+# Placed cells of each routed level, the top's counted with its partitions
+CELL_COUNT_DIR ?= $(REAL_BUILD)/cell-counts
+
+define count_cells
+	COUNT_LEVEL=$(1) COUNT_DB=$($(1)_RESULTS)/6_final.odb COUNT_OUT=$(CELL_COUNT_DIR)/$(1).txt \
+	COUNT_PARTITIONS="$(2)" $(PNR_EXE) -exit -no_splash -threads 1 flow/common/count_cells.tcl \
+		> $(CELL_COUNT_DIR)/$(1).log 2>&1 || { tail -5 $(CELL_COUNT_DIR)/$(1).log; exit 1; }
+	grep "^cells:" $(CELL_COUNT_DIR)/$(1).log
+endef
+
+.PHONY: cell-counts
+cell-counts:
+	rm -rf $(CELL_COUNT_DIR) && mkdir -p $(CELL_COUNT_DIR)
+	$(call count_cells,cu_simd,)
+	$(call count_cells,tattler_cu,cu_simd $(CELL_COUNT_DIR)/cu_simd.txt)
+
 # Own checks of the targets that sign-off does not measure
 .PHONY: own-checks signoff views
 own-checks:
