@@ -31,14 +31,15 @@ macro. The load staging was planned on ``fakeram7_64x256`` and is unchanged.
      - ``entry[5:0]``
 
 The design holds 32 VGPR macros in the four partitions and 4 macros in the
-top, 36 in all.
+top, 36 in all. Each of the three memories fills its macros exactly.
 
 VGPR banks
 ----------
 
-Row ``r`` of VGPR ``v`` of wave slot ``slot`` lies in bank ``v[1:0]`` and half
-``r[0]``. A word holds work-item ``2r`` in bits 31:0 and work-item ``2r+1`` in
-bits 63:32.
+Row ``r`` of VGPR ``v`` of wave slot ``slot`` lies in bank ``v[1:0]``
+(``u_bank0`` to ``u_bank3``) and half ``r[0]`` (``u_half0`` or ``u_half1``).
+A word holds work-item ``2r`` in bits 31:0 and work-item ``2r+1`` in bits
+63:32. Operand reads, write-backs and load rows all use this address.
 
 .. list-table::
    :header-rows: 1
@@ -60,31 +61,37 @@ Op buffer
 ---------
 
 The op buffer holds a queue of 16 ops for each of the 16 waves. Wave bit 3
-selects the macro, so SIMDs 0 and 1 use one macro and SIMDs 2 and 3 the
-other. The address is ``{wave[2:0], slot[3:0]}``, where ``slot`` is the op's
-place in its wave's queue. A word holds bits 63:0 of the op.
+selects the macro, so SIMDs 0 and 1 use ``u_opbuf0`` and SIMDs 2 and 3 use
+``u_opbuf1``. The address is ``{wave[2:0], slot[3:0]}``, where ``slot`` is the
+op's place in its wave's queue. A word holds bits 63:0 of the op.
 
-Each macro serves two SIMDs and so sees at most two head-op refill reads per
-8-cycle cadence. That leaves six cycles in eight for dispatch writes, which
-wait behind the reads.
+Each issue is followed by at most one refill read. Each macro serves two
+SIMDs, which in steady state issue one op each per 8-cycle cadence, so a macro
+sees at most two refill reads per cadence. That leaves six cycles in eight
+for dispatch writes, which wait behind the reads.
 
 Load staging
 ------------
 
-The staging FIFO has 64 entries, and ``entry`` is its read or write pointer.
-Both macros take the same address in the same cycle.
+The staging FIFO has 64 entries, and ``entry`` is its write pointer in a
+cycle with an incoming row and its read pointer otherwise. Both macros take
+the same address in the same cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - Macro
      - Row bits
-   * - Staging 0
+   * - ``u_stage_lo``
      - 255:0 (work-items 0 to 7)
-   * - Staging 1
+   * - ``u_stage_hi``
      - 511:256 (work-items 8 to 15)
 
-The tag of each entry (wave and VGPR) is kept in flops.
+The tag of each entry (wave and VGPR) is kept in flops. The drain reads a row
+once and sends its eight 64-bit parts straight from the macros' read outputs.
+It therefore needs a read output that holds its value through the writes of
+later rows, as the ``fakeram7_64x256`` model does. A memory whose output
+changes on a write would need a 512-bit copy of the row.
 
 Read-to-write loop
 ------------------
@@ -113,7 +120,7 @@ A bank read to the write-back of the same row stays within 8 cycles for these
 reasons:
 
 - The write-back samples 7 cycles after the last read of its row, retries
-  included.
+  included. It wins every conflict on its half, so it is never delayed.
 - Between A's read of row ``r`` and B's read of row ``r`` the read sequencer
   serves the seven other rows, one per cycle at most, so B reads at edge 9 at
   the earliest.
