@@ -147,12 +147,12 @@ Top ports
      - Scan shift enable, 0 in functional mode
    * - ``scan_in``
      - in
-     - 21
+     - 28
      -
      - Scan chain inputs
    * - ``scan_out``
      - out
-     - 21
+     - 28
      -
      - Scan chain outputs
 
@@ -160,10 +160,10 @@ While ``st_valid`` is low, ``st_load``, ``st_wave``, ``st_vgpr``, ``st_addr``
 and ``st_data`` are zero. ``cmp_fault`` and ``cmp_load`` are zero except in the
 pulses described below.
 
-Scan chains 4s to 4s+3 run through partition ``u_simd<s>``, chains 16 to 19
-through the top's ``sclk`` registers, and chain 20 through the ``refclk``
-registers. In functional mode ``scan_en`` is 0 and ``scan_out`` carries no
-meaning.
+Scan chains 4s to 4s+3 run through partition ``u_simd<s>``, chains 16 to 26
+through the top's own ``sclk`` registers, and chain 27 through the ``refclk``
+registers. Chain 27 shifts on ``refclk`` and every other chain on ``sclk``.
+In functional mode ``scan_en`` is 0 and ``scan_out`` carries no meaning.
 
 Operation format
 ----------------

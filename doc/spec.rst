@@ -5,8 +5,9 @@ Tattler-CU is the vector execution slice of a GPU compute unit. It takes
 decoded wave instructions from the sequencer and runs them on four SIMD
 partitions of two FP32/INT32 lanes each. It writes returned load data into the
 register files and sends store data and load requests toward the memory
-pipeline. The block is built on ASAP7 for 800 MHz, with about 110,000 placed
-cells and 36 SRAM macros, and the GPU places 96 copies of it.
+pipeline. The block is built on ASAP7 for 800 MHz with 36 SRAM macros, and
+the GPU places 96 copies of it. It was planned at about 110,000 cells and has
+95,629 placed standard cells (partition of R05, top of R07).
 
 Everything that can be seen at the ports is specified in *Tattler-CU
 interface*. This specification describes how the design behind those ports is
@@ -22,18 +23,49 @@ Levels and names
      - Module
      - Instances
      - Planned cells
+     - Synthesized cells (R08)
+     - Placed cells
      - Macros
    * - SIMD partition
      - ``cu_simd``
      - ``u_simd0`` to ``u_simd3``, hardened once
      - 24,000
+     - 14,796
+     - 16,257 (R05)
      - 8 x ``fakeram7_128x64`` (VGPR banks)
    * - Top
      - ``tattler_cu``
      - one
      - 14,000 of its own
+     - 21,248 of its own
+     - 30,601 of its own (R07)
      - 2 x ``fakeram7_128x64`` (op buffer), 2 x ``fakeram7_64x256`` (load
        staging)
+   * - Compute unit
+     -
+     - four partitions and the top
+     - about 110,000
+     - 80,432
+     - 95,629
+     - 36
+
+Placed cells are the standard cells of the routed layout, including the
+buffers of placement, clock tree and hold repair, and without fill, decap and
+tap cells. Sign-off counts them the same way. With tap cells the compute unit
+has 105,799 cells, and with fill and decap cells as well 276,128. The top's
+counts come from the layout of R07 and change with each top layout. ``make
+cell-counts`` prints them from the routed databases.
+
+The partition is smaller than planned, because ``LANES`` is 2 and two lanes
+hold less logic than the estimate assumed. ``LANES`` can only be 1 or 2. The
+top is larger than planned. About 7,000 bits of its storage are fixed by the
+interface (head-op registers, gather buffers, output queue, staging tags and
+the load-return register), and every ASAP7 flop has only an inverted output,
+so each bit costs a flop and an inverter before any logic. Clock gating of
+that storage already took the top from 29,980 to 21,147 cells (R04). From
+synthesis to routing, port buffers, the clock tree, timing repair and hold
+buffers add about 1,500 cells to the partition and 9,300 to the top (3,635
+hold buffers in R07).
 
 Each level has its own sign-off configuration, which includes the
 specification's locked limits for that level. The lane count is the parameter
@@ -484,17 +516,20 @@ floorplan, and the chains are stitched by location after global placement.
    * - ``4s`` to ``4s+3``
      - Partition ``u_simd<s>``
      - ``sclk``
-   * - 16 to 19
-     - The top's ``sclk`` registers
+   * - 16 to 26
+     - The top's own ``sclk`` registers
      - ``sclk``
-   * - 20
+   * - 27
      - The ``refclk`` registers
      - ``refclk``
 
-The 21 chains share ``scan_en``, and ``scan_in`` and ``scan_out`` are 21 bits
-wide at the top. No chain mixes clocks, and no chain ends on the first stage
-of a synchronizer. The scan ports of chain 20 are constrained against
-``refclk``.
+The 28 chains share ``scan_en``, and ``scan_in`` and ``scan_out`` are 28 bits
+wide at the top. One load shifts as many cycles as the longest chain has
+flops, so the top's ``sclk`` registers are spread over eleven chains and none
+of them may be longer than the longest partition chain. No chain mixes
+clocks, and no chain ends on the first stage of a synchronizer. The scan
+ports of chain 27 are constrained against ``refclk``. The chain lengths and
+the shift time of one load are given in *Tattler-CU integration notes*.
 
 The top-level testbench checks the design against the reference model. Each
 run is named by its plusargs.
