@@ -67,6 +67,16 @@ endef
 
 yaml_list = $(subst $(space),$(comma) ,$(strip $(1)))
 
+# Run the proof job $(1) in folder $(2). Only a completed proof passes: a
+# counterexample, an undecided engine or the job's time-out fails.
+PROOF_EXE ?= sby
+
+define run_proof
+	mkdir -p $(dir $(2))
+	$(PROOF_EXE) -f -d $(2) $(1) > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+	grep -E "summary: engine_|DONE \\(PASS" $(2).log
+endef
+
 .PHONY: tool-versions
 tool-versions:
 	@echo "$(TOOL_VERSIONS)"
