@@ -235,6 +235,13 @@ check-floorplan: $(addprefix floorplan-rules-,$(LEVELS))
 test:
 	$(PYTHON) scripts/run_checks.py --cores $(NUM_CORES)
 
+# Proof that an aged load row waits at most one more cycle
+.PHONY: load-wait-proof
+PROOF_DIR ?= $(REAL_BUILD)/proofs
+
+load-wait-proof:
+	$(call run_proof,tools/load_wait.sby,$(PROOF_DIR)/load_wait)
+
 # Placed cells of each routed level, the top's counted with its partitions
 CELL_COUNT_DIR ?= $(REAL_BUILD)/cell-counts
 

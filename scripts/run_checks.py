@@ -8,6 +8,7 @@ import time
 
 STEPS = {
     "unit-tests": "make platform && python3 -m pytest -q model tests",
+    "load-wait-proof": "make load-wait-proof",
     "signoff-cu_simd": "signoff run signoff/cu_simd.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-cu_simd",
     "signoff-tattler_cu": "signoff run signoff/tattler_cu.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-tattler_cu",
     "flow-cu_simd": "make ci NUM_CORES={cores}",
