@@ -204,7 +204,9 @@ def main():
     parser.add_argument("--top-netlist", type=Path, default=common.level_netlist("tattler_cu"))
     parser.add_argument("--levels", nargs="+", default=list(common.LEVELS), choices=common.LEVELS)
     parser.add_argument("--partition-chains", type=int, default=4)
-    parser.add_argument("--top-chains", type=int, default=21)
+    parser.add_argument("--top-chains", type=int, default=None,
+                        help="expected chain count (default: the width of the top's scan_out)")
+    parser.add_argument("--shift-mhz", type=float, default=100.0)
     parser.add_argument("--macro-model", type=Path, action="append",
                         default=[common.ROOT / "rtl" / "macros" / "fakeram7_128x64.sv",
                                  common.ROOT / "rtl" / "macros" / "fakeram7_64x256.sv"])
@@ -239,9 +241,14 @@ def main():
             if "tattler_cu" not in top:
                 raise Missing(f"{common.shown(arguments.top_netlist)} has no module tattler_cu")
             submodules = {common.PARTITION: partition[common.PARTITION]}
+            outputs = len(top["tattler_cu"].port_bits("scan_out"))
+            if "scan_out" not in top["tattler_cu"].ports:
+                raise Missing(f"{common.shown(arguments.top_netlist)}: tattler_cu has no scan_out bus")
+            if arguments.top_chains is not None and arguments.top_chains != outputs:
+                return False, f"tattler_cu has {outputs} scan outputs, {arguments.top_chains} expected"
             try:
                 top_chains = trace(top["tattler_cu"], directions, submodules,
-                                   {common.PARTITION: partition_chains}, arguments.top_chains)
+                                   {common.PARTITION: partition_chains}, outputs)
             except Broken as error:
                 return False, f"tattler_cu: {error}"
             lengths = [len(chain.flops) for chain in top_chains]
@@ -249,8 +256,10 @@ def main():
             failures += simulate("tattler_cu", top["tattler_cu"],
                                  [arguments.top_netlist, arguments.partition_netlist] + macros,
                                  top_chains, arguments.work / "tattler_cu", arguments.simulator)
+            load_us = max(lengths) / arguments.shift_mhz
             figures.append(f"tattler_cu {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops "
-                           f"({common.stage_of(arguments.top_netlist)}, partitions linked in)")
+                           f"({common.stage_of(arguments.top_netlist)}, partitions linked in), "
+                           f"one load {max(lengths)} cycles or {load_us:.2f} us at {arguments.shift_mhz:g} MHz")
 
         for failure in failures:
             progress(NAME, failure)
