@@ -66,11 +66,13 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/tattler_cu/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 
-# Clock tree: the SRAMs are hung on an early branch and the SDC is read
-# again once the tree is built. The skew bound keeps the port registers
-# near the mean arrival, where sign-off counts the port budgets from.
+# Clock tree on BUFx12f in LVT: the SRAMs are hung on an early branch and
+# the SDC is read again once the tree is built. The skew bound keeps the
+# port registers near the mean arrival, where sign-off counts the port
+# budgets from.
 export PRE_CTS_TCL = $(FLOW_DIR)/tattler_cu/clock_prepare.tcl
-export CTS_ARGS = -max_skew 30
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 $(CTS_SKEW_ARGS)
+export PORT_CLOCK_ADVANCE = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/tattler_cu/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15

@@ -4,6 +4,33 @@ set block [ord::get_db_block]
 set sram_lead 40
 estimate_parasitics -placement
 
+# Find the SRAMs that the port registers write. Those registers run ahead
+# of the mean by the port advance, so these SRAMs need that much more lead.
+proc written_by_port_register {inst} {
+    foreach pin [$inst getITerms] {
+        if {![string match wd_in* [[$pin getMTerm] getName]] || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set net [$pin getNet]
+        for {set depth 0} {$depth < 20} {incr depth} {
+            set driver ""
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        if {$driver ne "" && [dict exists $::port_register_names [string map {\\ {}} [$driver getName]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Find the mean arrival of the top's sclk registers at the slow corner
 proc rise_arrival {pin} {
     return [get_property $pin arrival_max_rise]
@@ -59,6 +86,10 @@ foreach entry $::sram_clock_pins {
     lassign $entry inst_name old_net
     set inst [$block findInst $inst_name]
     set pin [$inst findITerm clk]
+    set target [expr {$mean - $sram_lead}]
+    if {[written_by_port_register $inst]} {
+        set target [expr {$target - $::env(PORT_CLOCK_ADVANCE)}]
+    }
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -114,8 +145,8 @@ foreach entry $::sram_clock_pins {
     }
     lassign $best net driver arrival distance
     $buffer_input connect $net
-    puts [format "clock: %s on %s (%s) through %s, arrival %.1f ps, tap %.1f um away" $inst_name \
-        [$net getName] $driver [$buffer getName] $arrival [expr {$distance / 1000.0}]]
+    puts [format "clock: %s on %s (%s) through %s, arrival %.1f ps for %.1f, tap %.1f um away" $inst_name \
+        [$net getName] $driver [$buffer getName] $arrival $target [expr {$distance / 1000.0}]]
 }
 global_connect
 estimate_parasitics -placement
