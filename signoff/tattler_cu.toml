@@ -92,7 +92,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
+# Checks on the partitions' clock gates, which look inside the design and so
+# run as a bench of their own, for mutants and coverage only
+[[extra_bench]]
+top = "tattler_cu_tb"
+files = ["tb/*.sv", "tb/internal/partition_clock_checks.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=config", "+test=idle", "+test=random +seed=1", "+test=reset_sclk"]
+
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
+# The staging macros draw 2.28 mW each in the workload by their typical
+# Liberty view (R08), below the 4.5 mW that the specification budgets for a
+# 64x256, so each gets the shortfall on top
+macro_mw.fakeram7_64x256 = 2.22

@@ -11,15 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # top's supply pins. The M7 straps run out to the die's edge, so that the pin
 # placer leaves their tracks free.
 #
-# M8 and M9 carry no signals and run at half the M7 pitch. The drop analysis
-# draws each partition's current near its middle, and at the M7 pitch that
-# point lay just over the top's 1% share.
+# M7 to M9 run at a pitch of 5.4 um. Each partition's current enters its
+# own M6 straps, and at an M7 pitch of 10.8 um it ran up to 7.2 um along
+# them before it reached a V6 array, which used most of the top's 1% share.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 1.2 -extend_to_boundary
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 1.2 -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
