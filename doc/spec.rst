@@ -288,8 +288,23 @@ Clock gating and idle
 A SIMD's clock runs while it has work in flight, queued ops, load rows in the
 load path, or an enabled resident wave, and for the idle hysteresis count
 after that. The exact conditions are in *Tattler-CU interface* ("Idle
-status"). The top holds issue to a SIMD for the wake latency after
-``clock_en`` rises.
+status"). The top holds issue and load rows to a SIMD until its ``clock_en``
+has been high for the wake latency of 4 cycles.
+
+The partition needs only one of these cycles. The enable register in its
+clock entry takes ``clock_en`` at the next edge, and the gate passes every
+edge after that, so a transfer sent in the cycle after ``clock_en`` rises
+would already be taken at the first edge of the partition's clock. The reset
+stage runs on the ungated clock, and the clock stops only after the
+hysteresis has run out with nothing in flight, so nothing has to settle or
+refill after a wake. The other 3 cycles are margin, which keeps the wake
+latency that the interface states independent of the depth of the clock
+entry. With the full wait, the first op or load row after a wake is taken at
+the fourth edge of the partition's clock. It reaches a bank at the seventh
+edge at the earliest, and the first op's ``cmp_done`` pulse is sampled at the
+22nd edge at the earliest (23rd when row 0 waits a cycle for its parity). The
+testbench checks both bounds at every wake, and that in functional mode a
+gated clock never rises while its enable register is low.
 
 The top's storage is clock gated by its load enables. That covers the
 head-op registers, the scoreboard words, the staging tags, the ``ld_*`` input
