@@ -269,14 +269,97 @@ signoff:
 	$(MAKE) signoff-tattler_cu
 	$(MAKE) own-checks
 
-# Hand-off views of each level under build/views
-views: cu_simd-views tattler_cu-views
-	for level in $(LEVELS); do \
-		mkdir -p $(REAL_BUILD)/views/$$level; \
-		cp $(REAL_BUILD)/$$level/final/$$level.gds $(REAL_BUILD)/$$level/final/$$level.v \
-			$(REAL_BUILD)/$$level/final/$$level.spef $(REAL_BUILD)/$$level/views/$$level.lef \
-			$(REAL_BUILD)/$$level/views/$${level}_*.lib constraints/$$level.sdc $(REAL_BUILD)/views/$$level/; \
-	done
-	ls -l $(REAL_BUILD)/views/*
+# Hand-off views of each level under build/views, taken or written from
+# the layout that sign-off passed
+HANDOFF_SCRIPTS = flow/common/handoff.py flow/common/handoff_load.tcl flow/common/handoff_netlist.tcl \
+	flow/common/handoff_sdc.tcl flow/common/handoff_timing.tcl
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_VIEWS = slow typical fast
+
+# Libraries of level $(1) at corner $(2), the partition's view included
+corner_view = $(if $(filter TT,$(1)),typical,$(if $(filter FF,$(1)),fast,slow))
+corner_libs = $(subst _slow.lib,_$(call corner_view,$(2)).lib,$(subst _SS_,_$(2)_,$(call slow_libs,$(1))))
+
+# Hand-off files of level $(1) loaded at the corners $(2)
+handoff_env = HANDOFF_DESIGN=$(1) HANDOFF_CORNERS="$(2)" HANDOFF_NETLIST=$(REAL_BUILD)/views/$(1)/$(1).v \
+	HANDOFF_LEFS="$(call level_lefs,$(1))" \
+	$(foreach corner,$(2),HANDOFF_LIBS_$(corner)="$(call corner_libs,$(1),$(corner))" \
+		HANDOFF_SPEF_$(corner)=$(REAL_BUILD)/views/$(1)/$(1)_$(corner).spef)
+
+# Write the SDC of level $(1) in mode $(2)
+define handoff_sdc
+	$(call handoff_env,$(1),$(HANDOFF_CORNERS)) HANDOFF_MODE=$(2) HANDOFF_SDC=$(abspath $($(1)_SDC)) \
+	HANDOFF_OUT=$(REAL_BUILD)/views/$(1)/$(1)_$(2).sdc \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/handoff_sdc.tcl \
+		> $($(1)_DIR)/handoff/sdc_$(2).log 2>&1 || { tail -20 $($(1)_DIR)/handoff/sdc_$(2).log; exit 1; }
+	grep "^handoff:" $($(1)_DIR)/handoff/sdc_$(2).log
+
+endef
+
+# Time level $(1) in mode $(2) at corner $(3) from its hand-off files alone
+define handoff_timing
+	$(call handoff_env,$(1),$(3)) HANDOFF_MODE=$(2) HANDOFF_MODE_SDC=$(REAL_BUILD)/views/$(1)/$(1)_$(2).sdc \
+	HANDOFF_OUT=$(REAL_BUILD)/views/$(1) \
+		openroad -exit -no_splash -threads $(NUM_CORES) flow/common/handoff_timing.tcl \
+		> $($(1)_DIR)/handoff/timing_$(2)_$(3).log 2>&1 || { tail -20 $($(1)_DIR)/handoff/timing_$(2)_$(3).log; exit 1; }
+	grep "^handoff: summary" $($(1)_DIR)/handoff/timing_$(2)_$(3).log
+
+endef
+
+define HANDOFF_RULES
+$(1)_HANDOFF := $(REAL_BUILD)/views/$(1)
+$(1)_SIGNED := $(REAL_BUILD)/signoff/$(1)
+$(1)_HANDOFF_INPUTS = $$($(1)_SIGNED)/report.json $$($(1)_SIGNED)/ir/VDD.log \
+	$$(foreach rail,VDD VSS,$$($(1)_SIGNED)/ir/$$(rail).voltage.csv) $$($(1)_SIGNED)/power/instances.tsv \
+	$$(foreach corner,$(HANDOFF_CORNERS),$$($(1)_SIGNED)/parasitics/$$(corner).spef) \
+	$$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/final/$(1).def $$($(1)_DIR)/final/$(1).gds
+$(1)_HANDOFF_CHECK = $(PYTHON) flow/common/handoff.py check --level $(1) --root $(CURDIR) --build $(REAL_BUILD) \
+	--report $$($(1)_SIGNED)/report.json --sdc $$($(1)_SDC) --database $$($(1)_RESULTS)/6_final.odb \
+	--stage-def $$($(1)_RESULTS)/6_final.def $$(foreach file,$$($(1)_HANDOFF_INPUTS),--need $$(file))
+
+# Check sign-off's verdict on every call, before anything is built
+$$($(1)_DIR)/handoff.stamp: FORCE
+	$$($(1)_HANDOFF_CHECK)
+	$(STAMP) $$@ $$($(1)_SIGNED)/report.json $(HANDOFF_SCRIPTS)
+
+# Check again, since the views' rule may have rebuilt the layout
+$$($(1)_HANDOFF)/README.txt: $$($(1)_DIR)/handoff.stamp $$($(1)_DIR)/views/$(1).lef
+	$$($(1)_HANDOFF_CHECK)
+	rm -rf $$($(1)_HANDOFF) $$($(1)_DIR)/handoff
+	mkdir -p $$($(1)_HANDOFF) $$($(1)_DIR)/handoff
+
+# Copy the layout, the abstract, the Liberty views and sign-off's parasitics
+	cp $$($(1)_RESULTS)/6_final.odb $$($(1)_HANDOFF)/$(1).odb
+	cp $$($(1)_DIR)/final/$(1).def $$($(1)_DIR)/final/$(1).gds $$($(1)_DIR)/views/$(1).lef \
+		$$(foreach view,$(HANDOFF_VIEWS),$$($(1)_DIR)/views/$(1)_$$(view).lib) $$($(1)_HANDOFF)/
+	$$(foreach corner,$(HANDOFF_CORNERS),cp $$($(1)_SIGNED)/parasitics/$$(corner).spef $$($(1)_HANDOFF)/$(1)_$$(corner).spef;)
+
+# Write both netlists from the routed database
+	HANDOFF_DB=$$($(1)_RESULTS)/6_final.odb HANDOFF_NETLIST=$$($(1)_HANDOFF)/$(1).v \
+	HANDOFF_PG_NETLIST=$$($(1)_HANDOFF)/$(1)_pg.v \
+		$(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/common/handoff_netlist.tcl \
+		> $$($(1)_DIR)/handoff/netlist.log 2>&1 || { tail -20 $$($(1)_DIR)/handoff/netlist.log; exit 1; }
+	grep "^handoff:" $$($(1)_DIR)/handoff/netlist.log
+
+# Write each mode's SDC, then time every mode and corner from the files
+	$$(foreach mode,$(HANDOFF_MODES),$$(call handoff_sdc,$(1),$$(mode)))
+	$$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_timing,$(1),$$(mode),$$(corner))))
+	$(PYTHON) flow/common/handoff.py timing --level $(1) --report $$($(1)_SIGNED)/report.json \
+		$$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),--log $$($(1)_DIR)/handoff/timing_$$(mode)_$$(corner).log)) \
+		--out $$($(1)_HANDOFF)/$(1)_timing.txt
+
+# Report sign-off's static IR drop, then list the files
+	$(PYTHON) flow/common/handoff.py ir --level $(1) --report $$($(1)_SIGNED)/report.json --signoff $$($(1)_SIGNED) \
+		$$(foreach lef,$$(call level_lefs,$(1)),--lef $$(lef)) --out $$($(1)_HANDOFF)/$(1)_ir.txt
+	$(PYTHON) flow/common/handoff.py readme --level $(1) --root $(CURDIR) --dir $$($(1)_HANDOFF) \
+		--report $$($(1)_SIGNED)/report.json --signoff-log $$($(1)_DIR)/signoff.log \
+		$$(foreach partition,$$(basename $$(notdir $$($(1)_EXTRA_LEFS))),--partition $$(partition))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call HANDOFF_RULES,$(level))))
+
+views: $(foreach level,$(LEVELS),$(REAL_BUILD)/views/$(level)/README.txt)
+	ls -l $(addprefix $(REAL_BUILD)/views/,$(LEVELS))
 
 FORCE:
