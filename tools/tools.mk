@@ -86,7 +86,7 @@ corner_tag = $(if $(filter typical,$(1)),TT,$(if $(filter fast,$(1)),FF,SS))
 define write_views
 	VIEW_CORNER=$(2) VIEW_DESIGN=$(1) VIEW_DIR=$($(1)_DIR)/views VIEW_DB=$($(1)_RESULTS)/6_final.odb \
 	VIEW_SPEF=$($(1)_DIR)/final/$(1).spef VIEW_SDC=$($(1)_DIR)/views/$(1).sdc \
-	VIEW_LIBS="$(subst _SS_,_$(call corner_tag,$(2))_,$(call slow_libs,$(1)))" \
+	VIEW_LIBS="$(subst _slow.lib,_$(2).lib,$(subst _SS_,_$(call corner_tag,$(2))_,$(call slow_libs,$(1))))" \
 	VIEW_ABSTRACT=$(if $(filter slow,$(2)),1,0) TMPDIR=/tmp \
 		$(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/common/views.tcl > $($(1)_DIR)/views/$(2).log 2>&1 \
 		|| { tail -20 $($(1)_DIR)/views/$(2).log; exit 1; }
