@@ -64,6 +64,7 @@ export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/tattler_cu/pin_report.tcl
 # Placement, with the top's own scan chains stitched after a first pass
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/tattler_cu/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/tattler_cu/port_buffers.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree on BUFx12f in LVT: the SRAMs are hung on an early branch and
@@ -73,6 +74,7 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(FLOW_DIR)/tattler_cu/clock_prepare.tcl
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 $(CTS_SKEW_ARGS)
 export PORT_CLOCK_ADVANCE = 20
+export SRAM_CLOCK_LEAD = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/tattler_cu/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15

@@ -1,7 +1,7 @@
 # Early SRAM clock branch
 
 set block [ord::get_db_block]
-set sram_lead 40
+set sram_lead $::env(SRAM_CLOCK_LEAD)
 estimate_parasitics -placement
 
 # Find the SRAMs that the port registers write. Those registers run ahead
