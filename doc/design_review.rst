@@ -113,7 +113,8 @@ names in ``signoff``.
      - The tester drives both clocks in phase in shift mode, and the scan
        ports of the ``refclk`` chain are constrained against ``refclk``.
      - ``slack`` in shift mode at both corners at each level, and the scan
-       shift simulation (project script) through chain 20
+       shift simulation (project script) through the ``refclk`` chain
+       (chain 27)
    * - B1
      - About 5,000 ungated top flops burn at least 3.2 mW at 800 MHz, so idle
        reaches about 20% of full load against the 15% limit.
