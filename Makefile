@@ -176,7 +176,7 @@ signoff-$(1): $$($(1)_DIR)/signoff.done
 $$($(1)_DIR)/signoff.stamp: FORCE
 	$(STAMP) $$@ signoff/$(1).toml signoff/$(1).limits.toml $(wildcard signoff/pending designs/$(1).json) \
 		$$($(1)_DIR)/final/$(1).gds $$($(1)_DIR)/final/$(1).def $$($(1)_DIR)/synth/$(1).v \
-		$$($(1)_RTL) $$($(1)_SDC) $(wildcard tb/*.sv model/*.py)
+		$$($(1)_RTL) $$($(1)_SDC) $(wildcard tb/*.sv tb/*/*.sv model/*.py)
 
 # The report stays in build/signoff/NAME whatever the verdict
 $$($(1)_DIR)/signoff.done: $$($(1)_DIR)/signoff.stamp
