@@ -949,7 +949,7 @@ def rule_utilization(check):
     if outside:
         problems.append(f"{len(outside)} rows outside the core ({check.core_source})")
     detail = (f"{measured:.1f}% of the {core:.0f} um2 core (cells {cells:.0f} um2, macros {macros:.0f} um2), "
-              f"{grown:.1f}% with {extra_count} buffers added in placement; target {target:g} +/- {tolerance:g}%")
+              f"{grown:.1f}% with {extra_count} cells that the layout flow adds by name (port, repair and hold buffers); target {target:g} +/- {tolerance:g}%")
     return not problems, "; ".join(problems + [detail])
 
 
