@@ -9,7 +9,7 @@ interface*. These notes give what you need to connect, constrain and check
 the block in the chip.
 
 Figures name the run that produced them, and the run records describe each
-run. Layout figures of the top come from run R07, whose layout is the one
+run. Layout figures of the top come from run R10, whose layout is the one
 described here. Figures that rest on the typical-only SRAM views are marked
 as estimates.
 
@@ -29,26 +29,25 @@ pins lie in the channel between the two west partitions, beside the
      - Ports
      - Pins
      - Layers
-     - Span (R07)
+     - Span (R10)
    * - North
      - ``sclk``, ``srst_n``, ``disp_*``, ``cmp_*``
      - 120
      - M3, M5, M7
-     - x = 97.8 to 181.0 um
+     - x = 97.7 to 180.2 um
    * - South
      - ``ld_*``, ``st_*``
      - 1,079
      - M3, M5, M7
-     - x = 116.0 to 179.0 um
+     - x = 115.5 to 180.6 um
    * - West
      - ``refclk``, ``refrst_n``, ``pm_*``, ``scan_*``
      - 92
      - M4, M6
      - y = 116.7 to 127.6 um
 
-R07 had 78 west pins, because its scan ports were 21 bits wide. The 14 pins
-that the 28-bit scan ports add will be placed in the same channel by the next
-top layout.
+Until R08 the block had 78 west pins, because its scan ports were 21 bits
+wide.
 
 Pins sit on every second routing track, so the pitch between two pins on one
 layer is twice the track pitch. The pin placer chooses each pin's place in its
@@ -62,16 +61,16 @@ span, and the place of every pin is given in the LEF of the hand-off views.
      - Track pitch
      - Pin pitch
      - Pin size
-     - North pins (R07)
-     - South pins (R07)
-     - West pins (R07)
+     - North pins (R10)
+     - South pins (R10)
+     - West pins (R10)
    * - M3
      - vertical
      - 36 nm
      - 72 nm
      - 18 x 37 nm
-     - 58
-     - 499
+     - 59
+     - 513
      -
    * - M4
      - horizontal
@@ -80,14 +79,14 @@ span, and the place of every pin is given in the LEF of the hand-off views.
      - 84 x 24 nm
      -
      -
-     - 49
+     - 58
    * - M5
      - vertical
      - 48 nm
      - 96 nm
      - 24 x 84 nm
      - 35
-     - 350
+     - 354
      -
    * - M6
      - horizontal
@@ -96,18 +95,18 @@ span, and the place of every pin is given in the LEF of the hand-off views.
      - 69 x 32 nm
      -
      -
-     - 29
+     - 34
    * - M7
      - vertical
      - 64 nm
      - 128 nm
      - 32 x 69 nm
-     - 27
-     - 230
+     - 26
+     - 212
      -
 
-The south pins use 41.7% of the free pin slots over the spine after the
-power straps (R07). Inside the block, signals route on M2 to M7, and M8 and
+The M7 power straps run at a pitch of 5.4 um and take some of the M7 pin
+slots (R10). Inside the block, signals route on M2 to M7, and M8 and
 M9 carry its power grid.
 
 Clocks
@@ -154,21 +153,21 @@ mean.
      - Slew at TT
      - Run
    * - ``tattler_cu``, ``sclk``
-     - 443.6 ps
-     - 312.8 ps
-     - 238.0 ps
-     - 29.1 ps
-     - 17.0 ps
-     - 29.5 ps
-     - R07
+     - 338.7 ps
+     - 253.9 ps
+     - 206.9 ps
+     - 32.2 ps
+     - 21.1 ps
+     - 25.3 ps
+     - R10
    * - ``tattler_cu``, ``refclk``
-     - 132.4 ps
-     - 89.1 ps
-     - 65.1 ps
+     - 52.5 ps
+     - 37.0 ps
+     - 28.9 ps
      -
-     - 2.0 ps
+     - 0.9 ps
      -
-     - R07
+     - R10
    * - ``cu_simd``, ``sclk`` from its own clock pin
      - 293.6 ps
      - 212.3 ps
@@ -180,7 +179,7 @@ mean.
 
 Each partition's registers are clocked through the top's tree and then their
 own. Flat timing across both levels meets setup by 53.4 ps and hold by
-12.1 ps (own check, R08).
+12.8 ps (own check, R10).
 
 Port budgets
 ------------
@@ -193,7 +192,9 @@ arrival above. Balance your tree with that delay behind the pin, so that your
 registers on a port path are clocked together with the block's, and you can
 spend the whole budget between them and the pin. The block's port registers
 lie within the port skew above of the mean, and the block's own timing
-already includes that offset.
+already includes that offset. The registers behind the input ports are
+built about 20 ps ahead of the mean on purpose, which gives their hold
+checks that much more room.
 
 Hold is checked with no delay outside the block, so any delay that you add
 there only helps. Budgets were set for a driver of ``BUFx2_ASAP7_75t_R``
@@ -360,15 +361,15 @@ chain mixes the two clocks.
    * - ``4s`` to ``4s+3``
      - Partition ``u_simd<s>``
      - ``sclk``
-     - 670 or 671 (R08)
+     - 670 or 671 (R10)
    * - 16 to 26
      - The top's own ``sclk`` registers
      - ``sclk``
-     - at most 671, next top layout
+     - 630 or 631 (R10)
    * - 27
      - The top's ``refclk`` registers
      - ``refclk``
-     - 35 (R08)
+     - 35 (R10)
 
 One full load shifts as many cycles as the longest chain has flops, at the
 10 ns shift period.
@@ -378,13 +379,13 @@ One full load shifts as many cycles as the longest chain has flops, at the
 
    * - Figure
      - R08, 21 chains
-     - 28 chains, next top layout
+     - R10, 28 chains
    * - Longest chain
      - 1,735 flops
-     - 671 flops at most
+     - 671 flops (a partition chain)
    * - Shift time of one load at 100 MHz
      - 17.35 us
-     - 6.71 us at most
+     - 6.71 us
 
 In R08 the top's ``sclk`` registers formed four chains (16 to 19) of 1,734 or
 1,735 flops, and the ``refclk`` chain was chain 20. The project's scan shift
@@ -396,7 +397,7 @@ Power
 The supplies are ``VDD`` and ``VSS``. Each is brought out as 51 vertical M9
 straps, 1.6 um wide and 244.37 um long, at a pitch of 5.4 um. The ``VSS``
 straps start at x = 1.2 um and the ``VDD`` straps at x = 3.9 um, so the two
-nets alternate every 2.7 um (R07). Connect every strap, because the block's
+nets alternate every 2.7 um (R10). Connect every strap, because the block's
 drop analysis feeds the grid at all of them.
 
 The static IR-drop limit of 2.5% per rail runs from the block's M9 pins to
@@ -415,21 +416,21 @@ partition adds to the drop in the top in front of it.
      - 1.5%
      - 0.57%
      - 0.52%
-     - R05
+     - R10 (as R05)
    * - ``tattler_cu``, from its M9 pins to its cells and the partitions' pins
      - 1.0%
-     - 0.99%
-     - 0.81%
-     - R07
+     - 0.42%
+     - 0.56%
+     - R10
    * - Both levels
      - 2.5%
-     - 1.55%
-     - 1.34%
-     - own check, R08
+     - 0.99%
+     - 1.08%
+     - own check, R10
    * - Left of the 2.5%
      -
-     - 0.95%
-     - 1.16%
+     - 1.51%
+     - 1.42%
      -
 
 All drops are estimates. The drop in your grid up to the M9 pins is not
@@ -439,12 +440,11 @@ included in any of them. If your chip counts that drop inside the block's
 The specification's power budget takes 1.8 mW for each ``fakeram7_128x64``
 and 4.5 mW for each ``fakeram7_64x256``, 70.2 mW for the 36 macros. The
 sign-off power runs take the macros' power from their typical-only Liberty
-views instead: about 2.29 mW for each ``fakeram7_128x64`` (R05, R07) and
-2.28 mW for each ``fakeram7_64x256`` (R07). The 128x64 macros thus already
-count above their budget. The two staging macros count 2.22 mW each below
-theirs, so the top's drop of R07 lacks that power, and the top's sign-off
-configuration will add it to each staging macro. The top's ``VDD`` drop
-will then rise from 0.99% and may exceed its 1.0% share.
+views instead: about 2.29 mW for each ``fakeram7_128x64`` and 2.28 mW for
+each ``fakeram7_64x256`` (R10). The 128x64 macros thus already count above
+their budget. The two staging macros count 2.22 mW each below theirs, and
+the top's sign-off configuration adds that shortfall to each, so the drops
+above include it.
 
 SRAM-based estimates
 --------------------
@@ -454,8 +454,8 @@ derate on the macros' arcs. These figures rest on it and are estimates:
 
 - every timing path into and out of an SRAM, and the read cycle of the
   register files in particular,
-- the power of the macros, and with it the workload power of 120.4 mW at the
-  typical corner (R07), of which 115.8 mW is in the partitions and SRAMs,
+- the power of the macros, and with it the workload power of 125.1 mW at the
+  typical corner (R10), of which 120.3 mW is in the partitions and SRAMs,
 - every IR drop above.
 
 Hand-off views
@@ -493,6 +493,12 @@ README that lists its files.
      - Timing at each mode and corner, and the static IR drop
 
 The Liberty arcs that pass through an SRAM are estimates, as above.
+
+The shift-mode timing reports of the views read more slack than sign-off,
+because OpenSTA drops the setup and hold checks on a scan flop's D pin when
+``scan_en`` is held at 1 by case analysis. Sign-off keeps those checks, and
+its shift-mode slack is the one that is signed off. The functional reports
+agree with sign-off's within 2.1 ps.
 
 Rebuilding
 ----------

@@ -6,8 +6,8 @@ decoded wave instructions from the sequencer and runs them on four SIMD
 partitions of two FP32/INT32 lanes each. It writes returned load data into the
 register files and sends store data and load requests toward the memory
 pipeline. The block is built on ASAP7 for 800 MHz with 36 SRAM macros, and
-the GPU places 96 copies of it. It was planned at about 110,000 cells and has
-95,629 placed standard cells (partition of R05, top of R07).
+the GPU places 96 copies of it. Its routed layout holds 93,641 placed cells
+(R10), against an early estimate of about 110,000.
 
 Everything that can be seen at the ports is specified in *Tattler-CU
 interface*. This specification describes how the design behind those ports is
@@ -22,50 +22,56 @@ Levels and names
    * - Level
      - Module
      - Instances
-     - Planned cells
-     - Synthesized cells (R08)
-     - Placed cells
+     - Planned cells (synthesis)
+     - Early estimate
+     - Placed cells (routed)
      - Macros
    * - SIMD partition
      - ``cu_simd``
      - ``u_simd0`` to ``u_simd3``, hardened once
+     - 14,796 (R08)
      - 24,000
-     - 14,796
-     - 16,257 (R05)
+     - 16,257 (R08)
      - 8 x ``fakeram7_128x64`` (VGPR banks)
    * - Top
      - ``tattler_cu``
      - one
+     - 21,122 of its own (R10)
      - 14,000 of its own
-     - 21,248 of its own
-     - 30,601 of its own (R07)
+     - 28,613 of its own (R10)
      - 2 x ``fakeram7_128x64`` (op buffer), 2 x ``fakeram7_64x256`` (load
        staging)
    * - Compute unit
      -
      - four partitions and the top
+     - 80,306
      - about 110,000
-     - 80,432
-     - 95,629
+     - 93,641
      - 36
+
+The planned sizes are those of synthesis. The early estimates came before
+the first synthesis and are kept for comparison. The top's synthesis gave
+21,248 cells in R08, and 21,122 once the scan ports were widened to 28 chains
+(R10).
 
 Placed cells are the standard cells of the routed layout, including the
 buffers of placement, clock tree and hold repair, and without fill, decap and
 tap cells. Sign-off counts them the same way. With tap cells the compute unit
-has 105,799 cells, and with fill and decap cells as well 276,128. The top's
-counts come from the layout of R07 and change with each top layout. ``make
-cell-counts`` prints them from the routed databases.
+has 103,811 cells, and with fill and decap cells as well 274,140. ``make
+cell-counts`` prints these counts from the routed databases.
 
-The partition is smaller than planned, because ``LANES`` is 2 and two lanes
-hold less logic than the estimate assumed. ``LANES`` can only be 1 or 2. The
-top is larger than planned. About 7,000 bits of its storage are fixed by the
-interface (head-op registers, gather buffers, output queue, staging tags and
-the load-return register), and every ASAP7 flop has only an inverted output,
-so each bit costs a flop and an inverter before any logic. Clock gating of
-that storage already took the top from 29,980 to 21,147 cells (R04). From
-synthesis to routing, port buffers, the clock tree, timing repair and hold
-buffers add about 1,500 cells to the partition and 9,300 to the top (3,635
-hold buffers in R07).
+The partition is smaller than the estimate, because ``LANES`` is 2 and two
+lanes hold less logic than the estimate assumed. ``LANES`` can only be 1 or
+2. The top is larger than the estimate. About 7,000 bits of its storage are
+fixed by the interface (head-op registers, gather buffers, output queue,
+staging tags and the load-return register), and every ASAP7 flop has only an
+inverted output, so each bit costs a flop and an inverter before any logic.
+Clock gating of that storage already took the top from 29,980 to 21,147
+cells (R04). From synthesis to routing, port buffers, the clock tree, timing
+repair and hold buffers add about 1,500 cells to the partition and 7,500 to
+the top (about 2,700 hold buffers in R10). The whole compute unit thus places
+about 15% fewer cells than the estimate, and neither level was padded or cut
+to meet it.
 
 Each level has its own sign-off configuration, which includes the
 specification's locked limits for that level. The lane count is the parameter

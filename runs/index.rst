@@ -101,6 +101,27 @@ estimates.
      - as R05 and R07
      - `R08 clean sign-off <r08_clean_signoff.rst>`_
 
+   * - R09
+     - ``cu_simd``
+     - analysis of R08's layout
+     - +53.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - as R08
+     - `R09 partition hold buffers <r09_partition_hold_buffers.rst>`_
+   * - R10
+     - ``tattler_cu`` (``cu_simd`` signed off again)
+     - sign-off, SIGNOFF PASS
+     - +212.1
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 4,927.5 of own cells
+     - `R10 top closure <r10_top_closure.rst>`_
+
 RTL freeze
 ----------
 
@@ -110,3 +131,7 @@ of R02. From here on an RTL change needs a reason from a sign-off report, a
 review row or a failing test, and is recorded here. The partition outline
 is frozen at a die of 94.176 x 116.64 um with a core of 89.856 x 112.32 um.
 The coverage check runs at every landing from the freeze on.
+
+The top's scan ports were widened from 21 to 28 bits in commit ``436329e``,
+because the scan shift check of R08 read the top's four ``sclk`` chains at
+1,735 flops against 671 in each partition chain (R10). No other RTL changed.
