@@ -173,7 +173,7 @@ $$($(1)_DIR)/views/$(1).lef: $$($(1)_DIR)/final/$(1).gds $$($(1)_DIR)/views.stam
 .PHONY: signoff-$(1)
 signoff-$(1): $$($(1)_DIR)/signoff.done
 
-$$($(1)_DIR)/signoff.stamp: FORCE
+$$($(1)_DIR)/signoff.stamp: $$($(1)_DIR)/final/$(1).gds FORCE
 	$(STAMP) $$@ signoff/$(1).toml signoff/$(1).limits.toml $(wildcard signoff/pending designs/$(1).json) \
 		$$($(1)_DIR)/final/$(1).gds $$($(1)_DIR)/final/$(1).def $$($(1)_DIR)/synth/$(1).v \
 		$$($(1)_RTL) $$($(1)_SDC) $(wildcard tb/*.sv tb/*/*.sv model/*.py)
