@@ -36,7 +36,7 @@ Levels and names
    * - Top
      - ``tattler_cu``
      - one
-     - 21,122 of its own (R10)
+     - 21,114 of its own (R10)
      - 14,000 of its own
      - 28,613 of its own (R10)
      - 2 x ``fakeram7_128x64`` (op buffer), 2 x ``fakeram7_64x256`` (load
@@ -44,14 +44,14 @@ Levels and names
    * - Compute unit
      -
      - four partitions and the top
-     - 80,306
+     - 80,298
      - about 110,000
      - 93,641
      - 36
 
 The planned sizes are those of synthesis. The early estimates came before
 the first synthesis and are kept for comparison. The top's synthesis gave
-21,248 cells in R08, and 21,122 once the scan ports were widened to 28 chains
+21,248 cells in R08, and 21,114 once the scan ports were widened to 28 chains
 (R10).
 
 Placed cells are the standard cells of the routed layout, including the
