@@ -6,76 +6,120 @@ partitions (`cu_simd`, hardened once and placed four times), each with two
 FP32/INT32 lanes, banked VGPR files in eight 128x64 SRAMs and a four-stage
 fused multiply-add. The top (`tattler_cu`) holds the op buffer, issue and
 scoreboard, the credited load-return staging and the store path. The block is
-built on ASAP7 for 800 MHz and has 36 SRAM macros.
+built on ASAP7 for 800 MHz and has 36 SRAM macros and 93,641 placed cells.
 
 ![Routed top level: four partitions beside the spine, op buffer at the north end, load staging at the south end](doc/img/tattler_cu_routed.png)
 
-The picture shows the routed top (run R07) with its supply straps hidden and
+The picture shows the routed top of run R10 with its supply straps hidden and
 the partitions drawn as their abstracts. `make tattler_cu-picture` writes it
 from the final layout.
 
 ## Status
 
-Both levels are **signed off**: the whole sign-off of the partition
-`cu_simd` reads SIGNOFF PASS (run R05) and that of the top `tattler_cu` reads
-SIGNOFF PASS with the partition's run passed on the same GDS and RTL (run
-R07), and the project's own checks all pass. `make signoff` from a clean
-checkout of commit `a04212b` rebuilt both levels to GDS and gave the same
-verdicts (run R08), and the figures below are from that run where it names
-R08. The RTL is frozen as of commit
-`7e7c614`, and the partition outline is frozen at 94.176 x 116.64 um.
-`signoff/pending` is empty.
+Both levels are **signed off** at the frozen outline. The whole sign-off of
+the partition `cu_simd` reads SIGNOFF PASS and that of the top `tattler_cu`
+reads SIGNOFF PASS with the partition's run passed on the same GDS and RTL
+(run R10, commit `1cb0c88`). Release 1.0 (commit `36df8c7`, run R11) passed the release bars of both levels from a clean checkout. `signoff/pending` is
+empty. The RTL is frozen as of commit `7e7c614`, with one change since (the
+scan ports, commit `436329e`), and the outlines are frozen at 94.176 x
+116.64 um and 276.912 x 244.35 um.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 8000 FMAs per kcycle | 8000 | bench `+test=workload`, R05 and R07 |
-| Partition setup and hold, SS and FF, both modes | no negative slack | +53.4 ps, +10.2 ps | R05 |
-| Top setup and hold, SS and FF, both modes | no negative slack | +175.7 ps, +10.8 ps | R08 |
-| Flat timing across the hierarchy | no negative slack | +53.4 ps setup, +12.1 ps hold | own check, R08 |
-| Partition cells (synthesis) | 48,000 setting, 1.5 times allowed | 14,796 | R05 |
-| Top cells of its own (synthesis) | 28,000 setting, 1.5 times allowed | 21,248 | R08 |
+| Sustained throughput | at least 8000 FMAs per kcycle | 8000 | bench `+test=workload`, R10 |
+| Partition setup and hold, SS and FF, both modes | no negative slack | +53.4 ps, +10.2 ps | R10 (as R05) |
+| Top setup and hold, SS and FF, both modes | no negative slack | +212.1 ps, +12.8 ps | R10 |
+| Flat timing across the hierarchy | no negative slack | +53.4 ps setup, +12.8 ps hold | own check, R10 |
+| Partition cells (synthesis) | 48,000 setting, 1.5 times allowed | 14,796 | R10 |
+| Top cells of its own (synthesis) | 28,000 setting, 1.5 times allowed | 21,114 | R10 |
+| Placed cells of the CU | about 110,000 (early estimate) | 93,641 | R10 |
 | Partition utilization | 52% | 51.9% at the frozen outline | R03 |
-| Top aspect ratio | at most 1.3 | 1.13 | R07 |
-| Channel between partitions | at most 12 um | 11.04 um | R07 |
-| SLVT share | at most 32% | 4.1% partition, 1.2% top, 3.2% of the CU | own check, R08 |
-| Idle standard-cell power | at most 15% of full load | 11.1% (4.23 of 38.22 mW) | own check, R08 |
-| Static IR drop, partition (estimate) | 1.5% | 0.57% | R05 |
-| Static IR drop, top (estimate) | 1.0% | 0.986% | R08 |
-| Static IR drop, sum per rail (estimate) | 2.5% | 1.55% VDD, 1.34% VSS | own check, R08 |
+| Die area | 10,985 um2 partition, 67,664 um2 top | 10,984.7 and 67,663.4 um2 | R10 |
+| Top aspect ratio | at most 1.3 | 1.13 | R10 |
+| Channel between partitions | at most 12 um | 11.04 um | R10 |
+| SLVT share | at most 32% | 4.1% partition, 0.3% top, 3.0% of the CU | own check, R10 |
+| Idle standard-cell power | at most 15% of full load | 12.2% (4.72 of 38.77 mW) | own check, R10 |
+| Static IR drop, partition (estimate) | 1.5% | 0.57% VDD, 0.52% VSS | R10 (as R05) |
+| Static IR drop, top (estimate) | 1.0% | 0.42% VDD, 0.56% VSS | R10 |
+| Static IR drop, sum per rail (estimate) | 2.5% | 0.99% VDD, 1.08% VSS | own check, R10 |
+| Scan shift of one load at 100 MHz | | 6.71 us (longest chain 671 flops) | own check, R10 |
 
-The IR figures are estimates, because the SRAM views are typical only and
-give the macros' power from their Liberty tables (about 2.3 mW for each
-128x64, above the 1.8 mW that the plan budgets). Paths through the SRAMs are
-timed with a 10% derate on those typical-only views.
+The IR and power figures are estimates, because the SRAM views are typical
+only. Sign-off takes the macros' power from those views (2.29 mW for each
+128x64, above the 1.8 mW that the specification budgets, and 2.28 mW for
+each 64x256, to which the top's configuration adds the 2.22 mW that is
+missing from its 4.5 mW budget). Paths through the SRAMs are timed with a
+10% derate on those typical-only views.
 
-### Known weaknesses
+## Release 1.0
 
-- Two mutants of the top survive the bench: the wake-latency counter issuing
-  two cycles earlier after a wake, and the test enable of one partition's
-  clock gate held high. Neither changes anything that the interface fixes at
-  the ports, so no port test can see them. One partition mutant (the load
-  row's wait counter counting past 8) is believed unreachable, by reasoning
-  only.
-- The top's hold slack at FF is 7.8 to 10.8 ps and its VDD drop uses 98.6%
-  of its share. Both are met with little margin.
-- The top needs about 3,600 hold buffers, mostly on scan-in and port paths.
+Release 1.0 is commit `36df8c7`, tagged `v1.0`. From a clean checkout of it
+beside the project, run R11 ran `make signoff NUM_CORES=6` (SIGNOFF PASS at
+both levels, own checks 7 of 7), then `signoff run signoff/NAME.toml
+--release` at both levels (SIGNOFF PASS, 29 and 30 checks passed, nothing
+open), then `make views`. The rebuilt layouts equal those of R10 (same DEF).
+`make views` wrote the partition's views in full, and the top's up to its
+IR report, where it stopped: its own check adds up the macro power without
+the 4.43 mW that `power.macro_mw` adds to the staging macros, and so reads
+115.9 mW against sign-off's 120.3 mW. The top's README and IR report of the
+views are therefore missing, and this stays open.
+The release contains the routed partition and top databases, their GDS, LEF,
+Liberty at three corners, netlists, SPEF of the three extraction corners,
+SDC for each mode, timing and IR reports, and a README of the views, all
+written by `make views` under `build/views/`. The run record R11 lists the
+files. Figures that rest on the typical-only SRAM views are estimates.
+
+### What is closed and what is open
+
+Closed at this commit: the top's hold buffers fixed at their causes (about
+2,700 against 4,257, R10), eleven scan chains for the top's own registers
+with no chain of the CU longer than a partition's, the top's VDD drop down
+to 0.42% of its 1.0% share with the staging macros' budgeted power, tests
+for every mutant that survived, and the planned sizes corrected to the
+measured ones. The partition's hold buffers are explained in R09 and were
+not changed, because its outline and views are frozen.
+
+Open or weak:
+
+- The two top mutants that survived the design's own bench (the
+  wake-latency counter issuing two cycles earlier, and a partition clock
+  gate's test enable held high) are caught by the clock-gate checks in
+  `tb/internal`. Sign-off allows no hierarchical reference in the design's
+  own bench, so these checks run as an extra bench, which does not count at
+  a release. The partition's load-row wait mutant is shown equivalent by
+  `make load-wait-proof` (a proof by SymbiYosys, since the equivalence
+  checker gave no answer) and by sign-off's own analysis.
+- The top still carries about 2,700 hold buffers, 1,640 of them on the
+  registers behind the input ports. Their port budget's minimum of 0 and the
+  5% derate on a clock tree of about 370 ps leave about 30 ps to buffer on
+  each bit, and the count moves by a few hundred between layouts that differ
+  only in placement.
+- Hold at the fast corner is met by +12.8 ps at the top and 10.2 ps in
+  the partition.
+- The hand-off's shift-mode timing reports read more slack than sign-off,
+  because OpenSTA drops the checks on a scan flop's D pin when `scan_en` is
+  held at 1. The functional reports agree with sign-off within 2.1 ps.
 
 ## Using the repository
 
 You need the tools that the machine provides: the synthesis, layout,
 simulation and equivalence tools named in `tools/README.rst` (which also says
-which tool runs each step),
-OpenROAD-flow-scripts with its ASAP7 platform, Verilator, Python 3 with
-pytest, and the sign-off command `signoff`.
+which tool runs each step), OpenROAD-flow-scripts with its ASAP7 platform,
+Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
+`signoff`, which judges every level and gives the only verdict that counts.
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: model and script tests, bench, mutants, the partition through global placement with its equivalence proof, early sign-off of both levels, floorplan rules |
+| `make test` | the landing checks: model and script tests, bench, mutants, the load-row wait proof, the partition through global placement with its equivalence proof, early sign-off of both levels, floorplan rules |
 | `make place` | the partition through placement |
 | `make tattler_cu-place` | the top through placement |
 | `make ci` | the partition through global placement and the equivalence proof |
 | `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks |
-| `make views` | the hand-off views of each level under `build/views/` |
+| `make views` | the hand-off views of each level under `build/views/`, after `make signoff` |
+| `make cell-counts` | the placed cells of each routed level and of the whole CU |
+
+Runs repeat exactly at a fixed thread count. The signed-off layouts were
+built with `NUM_CORES=6`.
 
 The design is described in `doc/spec.rst` and its ports in
 `doc/interface.rst`. The review table is `doc/design_review.rst`, the memory
