@@ -33,7 +33,11 @@ def main():
     if not copied:
         sys.exit("gds pins: no pin shapes found")
 
-    layout.write(args.target)
+    # Zero time stamps in the header, so that a rebuild from the same commit gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    layout.write(args.target, options)
     print(f"gds pins: wrote {args.target}")
 
 
