@@ -321,7 +321,7 @@ $(1)_HANDOFF_CHECK = $(PYTHON) flow/common/handoff.py check --level $(1) --root 
 # Check sign-off's verdict on every call, before anything is built
 $$($(1)_DIR)/handoff.stamp: FORCE
 	$$($(1)_HANDOFF_CHECK)
-	$(STAMP) $$@ $$($(1)_SIGNED)/report.json $(HANDOFF_SCRIPTS)
+	$(STAMP) $$@ $$($(1)_SIGNED)/report.json signoff/$(1).toml $(HANDOFF_SCRIPTS)
 
 # Check again, since the views' rule may have rebuilt the layout
 $$($(1)_HANDOFF)/README.txt: $$($(1)_DIR)/handoff.stamp $$($(1)_DIR)/views/$(1).lef
@@ -351,7 +351,8 @@ $$($(1)_HANDOFF)/README.txt: $$($(1)_DIR)/handoff.stamp $$($(1)_DIR)/views/$(1).
 
 # Report sign-off's static IR drop, then list the files
 	$(PYTHON) flow/common/handoff.py ir --level $(1) --report $$($(1)_SIGNED)/report.json --signoff $$($(1)_SIGNED) \
-		$$(foreach lef,$$(call level_lefs,$(1)),--lef $$(lef)) --out $$($(1)_HANDOFF)/$(1)_ir.txt
+		$$(foreach lef,$$(call level_lefs,$(1)),--lef $$(lef)) --config signoff/$(1).toml --root $(CURDIR) \
+		--out $$($(1)_HANDOFF)/$(1)_ir.txt
 	$(PYTHON) flow/common/handoff.py readme --level $(1) --root $(CURDIR) --dir $$($(1)_HANDOFF) \
 		--report $$($(1)_SIGNED)/report.json --signoff-log $$($(1)_DIR)/signoff.log \
 		$$(foreach partition,$$(basename $$(notdir $$($(1)_EXTRA_LEFS))),--partition $$(partition))

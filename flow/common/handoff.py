@@ -10,6 +10,7 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
 
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
@@ -158,6 +159,17 @@ def block_masters(lefs):
     return masters
 
 
+def macro_additions(path, root):
+    with open(path, "rb") as handle:
+        config = tomllib.load(handle)
+    added = dict(config.get("power", {}).get("macro_mw", {}))
+    included = config.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        for cell, milliwatts in macro_additions(os.path.join(root, name), root).items():
+            added[cell] = added.get(cell, 0.0) + milliwatts
+    return added
+
+
 def ir(args):
     report = load_report(args.report)
     checks = report.get("checks", {})
@@ -215,6 +227,11 @@ def ir(args):
         found = re.match(r"each (\S+) counts with the ([\d.]+) mW of its own run", note)
         if found:
             own_runs[found.group(1)] = float(found.group(2))
+    # Add the power that the configuration gives each instance on top
+    added = macro_additions(args.config, args.root)
+    unknown = sorted(set(added) - set(macros))
+    if unknown:
+        fail(f"power.macro_mw names {', '.join(unknown)}, which the power run does not hold")
     table = []
     for cell, watts in sorted(macros.items()):
         if cell in own_runs:
@@ -223,6 +240,9 @@ def ir(args):
             each, source = sum(watts) * 1e3 / len(watts), "Liberty"
         else:
             fail(f"sign-off's power run gives {cell} no power")
+        if cell in added:
+            each += float(added[cell])
+            source += f" and {float(added[cell]):.2f} mW of power.macro_mw"
         table.append((cell, len(watts), each, each * len(watts), source))
     total = sum(entry[3] for entry in table)
     judged = figure(report, "macro_power_mw")
@@ -355,6 +375,11 @@ def readme(args):
         "The database is in the router's own format. Where your OpenROAD can't",
         "read it (26Q2 refuses its schema revision), read the DEF with the",
         "abstracts instead.",
+        "",
+        "The shift-mode reports hold scan_en at 1 by case analysis, as the shift",
+        "SDC does. The timer then drops the setup and hold checks on each scan",
+        "flop's D pin, so these reports read more slack than sign-off, which",
+        "times those checks too. The functional reports time every check.",
     ]
     if same_spef:
         lines += [
@@ -413,6 +438,8 @@ def main():
     step.add_argument("--report", required=True)
     step.add_argument("--signoff", required=True, help="sign-off's folder of the level")
     step.add_argument("--lef", action="append", required=True, help="LEF that names the macros")
+    step.add_argument("--config", required=True, help="the level's sign-off configuration")
+    step.add_argument("--root", required=True, help="repository")
     step.add_argument("--out", required=True)
     step.set_defaults(run=ir)
 
