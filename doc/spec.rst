@@ -449,6 +449,16 @@ between the collectors and the spine edge. Read data, results and port
 traffic thus each cross the partition once. The 238 partition pins sit on the
 east edge on M4 and M6, where they use about a tenth of the slots.
 
+.. figure:: img/cu_simd_routed.png
+   :alt: Routed SIMD partition with its eight register file macros in two columns on the west side
+
+   The routed partition, with the eight register file macros in dark slate,
+   the lane registers in red, the operand collectors in blue, the banks'
+   address and write registers in green, the load queue in amber, the
+   sequencer in purple and the writeback in teal. The other cells are light
+   grey, the pins on the east edge are marked black on M4 and magenta on M6,
+   and ``make cu_simd-picture`` draws the picture from the final layout.
+
 Layers
 ~~~~~~
 
