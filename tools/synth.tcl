@@ -29,7 +29,8 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # Write the netlist and the reports
-write_netlist $out/$top.v
+set name [expr {[info exists ::env(SYNTH_NAME)] ? $::env(SYNTH_NAME) : $top}]
+write_netlist $out/$name.v
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt

@@ -25,7 +25,7 @@ EQUIVALENCE_INPUTS = tools/eqcheck/job.yaml.in tools/tools.mk
 # Synthesize level $(1) into $(2)
 define run_synthesis
 	mkdir -p $(2)
-	SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(NUM_CORES) \
+	SYNTH_TOP=$(or $($(1)_TOP),$(1)) SYNTH_NAME=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(NUM_CORES) \
 	SYNTH_EFFORT=$($(1)_EFFORT) SYNTH_RTL="$($(1)_RTL)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
 	SYNTH_LIBS="$(call slow_libs,$(1))" SYNTH_LEFS="$(call level_lefs,$(1))" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$($(1)_SDC) SIGNOFF_MODE=func \
