@@ -189,3 +189,136 @@ names in ``signoff``.
      - Besides the credit reset, a port rule makes the memory pipeline discard
        every reply to a request that it accepted before ``srst_n``.
      - ``+test=reset_sclk`` with long-latency loads outstanding
+
+Wake latency ECO
+----------------
+
+The first functional ECO on the released top cuts the wake latency from 4 to
+2 ``sclk`` cycles. Only the decode in ``cu_clock_control`` changes, to
+``awake[s] = (wake[s] >= 3'd2)``, and the counter, the ports and the partition
+stay as they are. The change was read against both documents and simulated in
+a patched copy of the RTL with the top-level testbench in Verilator. A monitor
+on each partition's clock entry checked every transfer, and further cases swept
+the end of the hysteresis, the load latency and the phase of ``srst_n``. The
+clock entry was also proved with SymbiYosys on a harness of
+``cu_clock_control`` and the four enable and reset-stage registers, with
+``srst_n`` and every activity input free.
+
+When ``clock_en`` rises at edge *n*, the enable register takes it at edge
+*n* + 1 and the gate first passes edge *n* + 2. With the ECO the top offers the
+first op or load row in the cycle after edge *n* + 2, so the partition takes it
+at the second edge of its clock instead of the fourth. The first bank access
+moves from the seventh edge to the fifth, and the first ``cmp_done`` is sampled
+at the 20th edge (21st when row 0 waits for its parity) instead of the 22nd.
+A nonzero wake count means that ``clock_en`` and the top's reset register were
+both high at the last edge, so the enable register is high and the reset stage
+released at the edge that takes the transfer. The proof holds for a decode of
+``wake[s] >= 3'd1`` too, so one cycle of margin remains.
+
+Timing of the new decode, which adds a gate to the paths from the wake counter,
+was not checked here and is left to ``slack`` on the ECO's netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The wake latency of 4 cycles and the edge counts that follow from it
+       stay in the interface ("Issue"), the specification ("Clock gating and
+       idle") and the clock checks of ``tb/internal``, which ``coverage`` and
+       ``mutants`` run as an extra bench. With the ECO, ``+test=config`` ends
+       in BENCH FAIL, because the first op of SIMD 0 after the power-up reset
+       completes at edge 21 of its clock (cycle 42) against a bound of 22.
+       ``+test=idle``, ``+test=random +seed=1`` and ``+test=reset_sclk`` fail
+       in the same way, and banks are read at edge 5 against a bound of 7.
+       ``signoff`` with ``--only design,bench,coverage`` on the patched copy
+       fails ``coverage`` on that run, and passes on the released RTL. The
+       design itself is sound, but the ECO cannot be signed off as it stands.
+     - Minor
+     - State a wake latency of 2 cycles with one cycle of margin in both
+       documents, with the first transfer taken at the partition's second
+       edge, the first bank access at the fifth and the first ``cmp_done`` at
+       the 20th (21st). Set ``FIRST_ACCESS_EDGE`` to 5 and
+       ``FIRST_RETIRE_EDGE`` to 20. With those bounds the four extra runs pass,
+       and ``+test=random +seed=1`` reaches both bounds exactly.
+     - ``coverage`` and ``mutants`` through the extra bench, and the port-level
+       check of the first op's latency after a wake that is being added to the
+       bench
+   * - E2
+     - The enable register and the first gated edge were checked at each of
+       762 wakes in the patched runs (the 12 bench runs and the sweeps of E3
+       to E6). The first gated edge was always edge *n* + 2, and no op or row
+       was offered at an edge that the gate blocked or at which the reset
+       stage was low. No failure was found.
+     - None
+     - None needed.
+     - The gate check of the extra bench (``coverage``), ``equiv`` for the
+       changed netlist
+   * - E3
+     - The first op after a wake, a ``CONFIG``, ``NOP``, faulting op or
+       arithmetic op into a sleeping SIMD, is taken at the partition's second
+       edge with ``iss_ready`` high. Completion order, faults and data, read
+       back by ``STORE``, match the model. No failure was found.
+     - None
+     - None needed.
+     - ``+test=idle``, ``+test=config`` and the port-level wake check
+   * - E4
+     - A load reply reaching a sleeping SIMD, at every latency from 0 to 33
+       cycles against hysteresis counts of 0, 1, 2 and 4 (128 wakes on a
+       row). The first row is taken at the partition's second edge, all 8
+       rows are written, ``cmp_load`` pulses and the data reads back
+       correctly. No failure was found.
+     - None
+     - None needed.
+     - ``+test=config``, the only bench run in which a reply wakes its SIMD
+   * - E5
+     - ``clock_en`` falling at the end of the hysteresis and rising again
+       after one or two cycles, with hysteresis counts of 0 to 5. The counter
+       clears at the edge after ``clock_en`` falls, together with the enable
+       register, so the one edge that the gate blocks carries no transfer. In
+       the cycle right after the fall ``awake`` is still high, but the enable
+       register is too, so a transfer in that cycle is taken. No failure was
+       found.
+     - None
+     - None needed.
+     - ``+test=random +seed=2`` and ``+test=idle`` reach gaps of 3 and 4
+       cycles. No bench run reaches a gap of one or two cycles.
+   * - E6
+     - ``srst_n`` at its minimum of 8 cycles with the wake count at 0, 1, 2
+       and 3, and traffic from the second cycle after it. The top's reset
+       register clears the counter and ``clock_en`` at the next edge, the gate
+       is held open, and the partition is reset one edge later. ``awake``
+       needs two edges with the top's reset register high, and the reset stage
+       is released after the first. Pulses of 1 and 2 cycles, below the
+       minimum, also left no transfer lost. No failure was found.
+     - None
+     - None needed.
+     - ``+test=reset_sclk``, which resets only with the counter saturated or
+       the partitions gated, so a reset at a wake count of 2 or 3 is not
+       reached by the bench
+   * - E7
+     - Scan shift. ``scan_en`` drives each partition gate's test enable, so
+       every gate passes every edge, and the wake counter's flops are scan
+       flops (``SDFHx1``) in the top's chains that shift with the rest. The
+       new decode lies between those flops and functional data inputs, which
+       the scan multiplexers do not select in shift, and the ECO adds no flop,
+       so the chains keep their length and order. No failure was found. This
+       case was checked on the released netlist's structure, not simulated.
+     - None
+     - None needed.
+     - The scan shift simulation (project script) on the ECO's netlist, and
+       ``equiv`` with ``scan_en`` held at 0
+   * - E8
+     - The load drain. The drain reads a staging entry and pulses
+       ``ld_credit`` whatever its SIMD's state, then holds the row until the
+       SIMD is awake, which is now 2 cycles sooner. In the 64-row bursts of
+       ``+test=memory`` and the sweep of E4 every row was written and the
+       sender held 64 credits at the end. No failure was found.
+     - None
+     - None needed.
+     - ``+test=memory``
