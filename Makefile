@@ -89,6 +89,9 @@ $$($(1)_DIR)/synth.stamp: $(PLATFORM_DIR)/MANIFEST FORCE
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth.stamp
 	$$(call run_synthesis,$(1),$$($(1)_DIR)/synth)
 
+# A level built by an ECO takes its routed database from its own stage
+ifeq ($$($(1)_ECO),)
+
 # Floorplan: outline, macros, taps, power grid and scan flops
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 
@@ -140,6 +143,8 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_DIR)/route.stam
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
 	$$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+endif
 
 # Final database, parasitics, DEF, netlist, GDS and a picture
 $(1)-final: $$($(1)_DIR)/final/$(1).gds
@@ -222,6 +227,7 @@ endef
 
 include flow/cu_simd/level.mk
 -include flow/tattler_cu/level.mk
+-include flow/tattler_cu_eco1/level.mk
 
 synth: cu_simd-synth
 floorplan: cu_simd-floorplan
