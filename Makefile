@@ -269,6 +269,16 @@ cell-counts:
 own-checks:
 	$(PYTHON) scripts/own/run_all.py
 
+# The same checks on the ECO'd top, with its changed RTL and bench
+.PHONY: own-checks-tattler_cu_eco1
+own-checks-tattler_cu_eco1:
+	$(PYTHON) scripts/own/run_all.py --design designs/tattler_cu_eco1.json \
+		--top-netlist $(tattler_cu_eco1_DIR)/final/tattler_cu_eco1.v --top-def $(tattler_cu_eco1_DIR)/final/tattler_cu_eco1.def \
+		--top-report $(REAL_BUILD)/signoff/tattler_cu_eco1/report.json \
+		--flat-netlists $(REAL_BUILD)/signoff/cu_simd/layout/final.v $(REAL_BUILD)/signoff/tattler_cu_eco1/layout/final.v \
+		--top-spef '$(REAL_BUILD)/signoff/tattler_cu_eco1/parasitics/{corner}.spef' \
+		--work-dir $(REAL_BUILD)/own/tattler_cu_eco1 --log-dir $(REAL_BUILD)/own/tattler_cu_eco1/logs
+
 # Sign-off of every level, partition first, then the own checks
 signoff:
 	$(MAKE) signoff-cu_simd cu_simd-views
@@ -366,7 +376,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call HANDOFF_RULES,$(level))))
 
-views: $(foreach level,$(LEVELS),$(REAL_BUILD)/views/$(level)/README.txt)
-	ls -l $(addprefix $(REAL_BUILD)/views/,$(LEVELS))
+HANDOFF_LEVELS = cu_simd tattler_cu
+
+views: $(foreach level,$(HANDOFF_LEVELS),$(REAL_BUILD)/views/$(level)/README.txt)
+	ls -l $(addprefix $(REAL_BUILD)/views/,$(HANDOFF_LEVELS))
 
 FORCE:

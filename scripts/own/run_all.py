@@ -20,7 +20,9 @@ PATH_OPTIONS = {
     "top_def": ("floorplan_figures",),
     "partition_report": ("ir_sum",),
     "top_report": ("ir_sum",),
+    "design": ("four_state", "idle_power"),
 }
+WORK_USERS = ("scan_shift", "four_state", "flat_timing", "idle_power")
 
 
 def main():
@@ -31,6 +33,8 @@ def main():
                             help=f"passed to {', '.join(PATH_OPTIONS[option])}")
     parser.add_argument("--flat-netlists", nargs=2, type=Path, metavar=("PARTITION", "TOP"),
                         help="final netlists for flat timing")
+    parser.add_argument("--top-spef", help="top parasitics for flat timing, with {corner} in the name")
+    parser.add_argument("--work-dir", type=Path, help="folder for the checks' work, one below it each")
     parser.add_argument("--log-dir", type=Path, default=common.OWN_BUILD / "logs")
     arguments = parser.parse_args()
 
@@ -45,6 +49,10 @@ def main():
         if check == "flat_timing" and arguments.flat_netlists:
             command += ["--partition-netlist", str(arguments.flat_netlists[0]),
                         "--top-netlist", str(arguments.flat_netlists[1])]
+        if check == "flat_timing" and arguments.top_spef:
+            command += ["--top-spef", arguments.top_spef]
+        if check in WORK_USERS and arguments.work_dir:
+            command += ["--work", str(arguments.work_dir / check)]
 
         print(f"=== {check}", flush=True)
         started = time.time()
