@@ -246,12 +246,12 @@ def classify(entry, check, mode, macros):
         kind = "SRAM write" if MEMORY.search(end_cell) else "partition boundary"
     elif check == "hold" and holds and total(holds) >= data_delay / 2:
         kind = "hold buffer chain"
+    elif CLOCK_GATE.match(end_cell) or "clock gating" in entry["end_about"]:
+        kind = "clock-gate enable"
     elif start_port:
         kind = "port input budget"
     elif end_port:
         kind = "port output budget"
-    elif CLOCK_GATE.match(end_cell):
-        kind = "clock-gate enable"
     elif end_pin_name == "SI":
         kind = "scan shift" if mode == "shift" else "scan path"
     elif MULTIPLIER.search(entry["end"]) and cells(adders) >= 3:
@@ -260,6 +260,8 @@ def classify(entry, check, mode, macros):
         kind = "FMA datapath"
     elif INTEGER.search(entry["end"]):
         kind = "INT lane"
+    elif "." in entry["end"]:
+        kind = f"register to register, into {entry['end'].rsplit('.', 1)[0]}"
     else:
         kind = "register to register"
 
