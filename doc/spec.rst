@@ -307,10 +307,49 @@ refill after a wake. The other 3 cycles are margin, which keeps the wake
 latency that the interface states independent of the depth of the clock
 entry. With the full wait, the first op or load row after a wake is taken at
 the fourth edge of the partition's clock. It reaches a bank at the seventh
-edge at the earliest, and the first op's ``cmp_done`` pulse is sampled at the
-22nd edge at the earliest (23rd when row 0 waits a cycle for its parity). The
-testbench checks both bounds at every wake, and that in functional mode a
-gated clock never rises while its enable register is low.
+edge at the earliest.
+
+If you dispatch an op into a CU whose SIMDs are all asleep, its ``cmp_done``
+pulse is sampled exactly 26 ``sclk`` cycles after the edge that samples its
+dispatch handshake. The op reads no operands, because a SIMD sleeps only with
+no enabled resident wave, so each of its rows takes one cycle. The cycles are
+spent as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 1
+     - The op leaves the input buffer for its wave's queue
+   * - 1
+     - ``clock_en`` rises
+   * - 4
+     - Wake latency
+   * - 1
+     - The partition takes the op
+   * - 1
+     - The op reaches the head of the instruction buffer
+   * - 1
+     - Row 0 waits for its read parity
+   * - 8
+     - Rows 0 to 7 are read
+   * - 7
+     - Banks, operand collector, lanes and write-back up to the retire port
+   * - 2
+     - The completion register drives the pulse, which is sampled at the next
+       edge
+
+The figure follows the wake latency cycle for cycle. The read parity toggles
+on the partition's clock, so it stands still while the SIMD sleeps. It is 0
+when the clock stops after a reset, or after a retirement followed by an even
+hysteresis, and row 0 then waits one cycle. After an odd hysteresis the wait
+falls away and the pulse comes one cycle earlier. After a load row or a change
+of the enable mask, either can happen. The testbench checks this figure at
+every wake that it can predict from its own traffic and the hysteresis it
+configured, and reports it from the idle test. It also checks the bank bound,
+and that in functional mode a gated clock never rises while its enable
+register is low.
 
 The top's storage is clock gated by its load enables. That covers the
 head-op registers, the scoreboard words, the staging tags, the ``ld_*`` input
