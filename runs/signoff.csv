@@ -17,6 +17,7 @@ cu_simd,timed_endpoints,12072
 cu_simd,wire_length_um,120412
 tattler_cu,bench_cycles,2504
 tattler_cu,bench_fmas_per_kcycle,8000
+tattler_cu,bench_wake_op_cycles,26
 tattler_cu,bench_window_end_ns,2593.8
 tattler_cu,bench_window_start_ns,1653.8
 tattler_cu,cell_area_um2,4927.47
