@@ -159,9 +159,15 @@ estimate_parasitics -global_routing
 set pins [concat {*}[lmap inst $new_insts { get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output" }]]
 report_checks -through $pins -path_delay max -format full_clock_expanded -digits 1 > $out/eco_setup_grt.rpt
 report_checks -through $pins -path_delay min -format full_clock_expanded -digits 1 > $out/eco_hold_grt.rpt
+# Stop where the change breaks timing, since repair here would also touch
+# paths that the change left alone
 foreach delay {max min} {
     set path [lindex [find_timing_paths -through $pins -path_delay $delay] 0]
-    puts "eco: worst $delay slack through the new cells [get_property $path slack] at global route"
+    set slack [get_property $path slack]
+    puts "eco: worst $delay slack through the new cells $slack at global route"
+    if {$slack < 0} {
+        error "eco: the change misses $delay timing by [expr {-$slack}] ps; see $out/eco_[expr {$delay eq "max" ? "setup" : "hold"}]_grt.rpt"
+    }
 }
 
 # Route
@@ -179,5 +185,24 @@ if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 
+# Write the database ahead of extraction, which drops the router's patches
 write_db $::env(ECO_OUT_DB)
+
+# Read the changed paths again on extracted wires, setup at the slow
+# corner and hold at the fast one
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out/eco.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $out/eco.spef
+}
+report_checks -through $pins -corner slow -path_delay max -group_path_count 4 -format full_clock_expanded \
+    -fields {capacitance slew fanout} -digits 1 > $out/eco_setup.rpt
+report_checks -through $pins -corner fast -path_delay min -group_path_count 4 -format full_clock_expanded \
+    -fields {capacitance slew fanout} -digits 1 > $out/eco_hold.rpt
+foreach {delay corner} {max slow min fast} {
+    set path [lindex [find_timing_paths -through $pins -corner $corner -path_delay $delay] 0]
+    puts "eco: worst $delay slack through the new cells [get_property $path slack] at the $corner corner, extracted"
+}
+report_checks -corner slow -path_delay max -format end -group_path_count 1
+report_checks -corner fast -path_delay min -format end -group_path_count 1
 puts "eco: wrote $::env(ECO_OUT_DB)"
