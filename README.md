@@ -12,15 +12,16 @@ built on ASAP7 for 800 MHz and has 36 SRAM macros and 93,641 placed cells.
 
 The picture shows the routed top of run R10 with its supply straps hidden and
 the partitions drawn as their abstracts. `make tattler_cu-picture` writes it
-from the final layout.
+from the final layout, and `make cu_simd-picture` draws the routed partition
+with each unit's registers in colour (`doc/img/cu_simd_routed.png`).
 
 ## Status
 
 Both levels are **signed off** at the frozen outline. The whole sign-off of
 the partition `cu_simd` reads SIGNOFF PASS and that of the top `tattler_cu`
 reads SIGNOFF PASS with the partition's run passed on the same GDS and RTL
-(run R10, commit `1cb0c88`). Release 1.0 (commit `36df8c7`, run R11) passed the release bars of both levels from a clean checkout. `signoff/pending` is
-empty. The RTL is frozen as of commit `7e7c614`, with one change since (the
+(run R10, commit `1cb0c88`). The releases below passed the release bars of
+both levels from a clean checkout. `signoff/pending` is empty. The RTL is frozen as of commit `7e7c614`, with one change since (the
 scan ports, commit `436329e`), and the outlines are frozen at 94.176 x
 116.64 um and 276.912 x 244.35 um.
 
@@ -51,42 +52,59 @@ each 64x256, to which the top's configuration adds the 2.22 mW that is
 missing from its 4.5 mW budget). Paths through the SRAMs are timed with a
 10% derate on those typical-only views.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit `36df8c7`, tagged `v1.0`. From a clean checkout of it
-beside the project, run R11 ran `make signoff NUM_CORES=6` (SIGNOFF PASS at
-both levels, own checks 7 of 7), then `signoff run signoff/NAME.toml
+Each release is named by its commit and by the run that rebuilt and signed
+it off from a clean checkout. The repository holds no tags.
+
+| Release | Commit | Run | Content |
+|---|---|---|---|
+| 1.0 | `36df8c7` | R11 | both levels signed off, the top's views stopped at its IR report |
+| 1.0.1 | see R12 | R12 | the same layouts, the top's views complete, repeatable GDS |
+
+Run R11 rebuilt release 1.0 with `make signoff NUM_CORES=6` (SIGNOFF PASS at
+both levels, own checks 7 of 7), then ran `signoff run signoff/NAME.toml
 --release` at both levels (SIGNOFF PASS, 29 and 30 checks passed, nothing
-open), then `make views`. The rebuilt layouts equal those of R10 (same DEF).
-`make views` wrote the partition's views in full, and the top's up to its
-IR report, where it stopped: its own check adds up the macro power without
-the 4.43 mW that `power.macro_mw` adds to the staging macros, and so reads
-115.9 mW against sign-off's 120.3 mW. The top's README and IR report of the
-views are therefore missing, and this stays open.
-The release contains the routed partition and top databases, their GDS, LEF,
-Liberty at three corners, netlists, SPEF of the three extraction corners,
-SDC for each mode, timing and IR reports, and a README of the views, all
-written by `make views` under `build/views/`. The run record R11 lists the
-files. Figures that rest on the typical-only SRAM views are estimates.
+open) and `make views`. Its layouts equal those of R10. `make views` stopped
+at the top's IR report, because its own sum of the macro power left out the
+4.43 mW that `power.macro_mw` adds to the staging macros.
+
+Release 1.0.1 keeps the layouts, RTL and outlines of release 1.0. The views'
+IR report now adds `power.macro_mw` to each macro and still stops when its
+sum disagrees with sign-off's, the final GDS carries no time stamp, so that
+a rebuild from one commit gives the same file, and the bench checks the
+latency of the first op after a wake at the ports. The release contains the
+routed partition and top databases, their GDS, LEF, Liberty at three
+corners, netlists, SPEF of the three extraction corners, SDC for each mode,
+timing and IR reports, and a README of the views, all written by `make
+views` under `build/views/`. The run record lists the files with their
+sizes, the GDS checksums and the worst paths of each level. Figures that
+rest on the typical-only SRAM views are estimates.
 
 ### What is closed and what is open
 
-Closed at this commit: the top's hold buffers fixed at their causes (about
+Closed in release 1.0: the top's hold buffers fixed at their causes (about
 2,700 against 4,257, R10), eleven scan chains for the top's own registers
 with no chain of the CU longer than a partition's, the top's VDD drop down
 to 0.42% of its 1.0% share with the staging macros' budgeted power, tests
 for every mutant that survived, and the planned sizes corrected to the
 measured ones. The partition's hold buffers are explained in R09 and were
-not changed, because its outline and views are frozen.
+not changed, because its outline and views are frozen. Closed in release
+1.0.1: the top's hand-off views, a repeatable GDS, the picture of the routed
+partition, the worst paths of each sign-off run in its record, and the
+wake-latency mutant in the design's own bench.
 
 Open or weak:
 
-- The two top mutants that survived the design's own bench (the
-  wake-latency counter issuing two cycles earlier, and a partition clock
-  gate's test enable held high) are caught by the clock-gate checks in
-  `tb/internal`. Sign-off allows no hierarchical reference in the design's
-  own bench, so these checks run as an extra bench, which does not count at
-  a release. The partition's load-row wait mutant is shown equivalent by
+- The bench checks the latency from dispatch to `cmp_done` of the first op
+  after a wake at the ports (26 cycles), so the design's own bench now
+  catches the wake-latency counter issuing two cycles early. The partition
+  clock gate's test enable held high is still caught only by the clock-gate
+  checks in `tb/internal`, because no port can see it: a gate that passes
+  every edge only lets the sleeping SIMD's registers take clocks with
+  nothing to do, which changes power but no value at a port. Sign-off allows no hierarchical reference in the design's own
+  bench, so these checks run as an extra bench, which does not count at a
+  release. The partition's load-row wait mutant is shown equivalent by
   `make load-wait-proof` (a proof by SymbiYosys, since the equivalence
   checker gave no answer) and by sign-off's own analysis.
 - The top still carries about 2,700 hold buffers, 1,640 of them on the
@@ -98,7 +116,8 @@ Open or weak:
   the partition.
 - The hand-off's shift-mode timing reports read more slack than sign-off,
   because OpenSTA drops the checks on a scan flop's D pin when `scan_en` is
-  held at 1. The functional reports agree with sign-off within 2.1 ps.
+  held at 1. The views' README says so. The functional reports agree with
+  sign-off within 2.1 ps.
 
 ## Using the repository
 
