@@ -1,6 +1,7 @@
 name,figure,value
 cu_simd,bench_cycles,2504
 cu_simd,bench_fmas_per_kcycle,8000
+cu_simd,bench_wake_op_cycles,26
 cu_simd,bench_window_end_ns,2593.8
 cu_simd,bench_window_start_ns,1653.8
 cu_simd,cell_area_um2,2411.68
