@@ -284,6 +284,8 @@ signoff:
 	$(MAKE) signoff-cu_simd cu_simd-views
 	$(MAKE) signoff-tattler_cu
 	$(MAKE) own-checks
+	$(MAKE) signoff-tattler_cu_eco1
+	$(MAKE) own-checks-tattler_cu_eco1
 
 # Hand-off views of each level under build/views, taken or written from
 # the layout that sign-off passed
@@ -376,7 +378,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call HANDOFF_RULES,$(level))))
 
-HANDOFF_LEVELS = cu_simd tattler_cu
+HANDOFF_LEVELS = cu_simd tattler_cu tattler_cu_eco1
 
 views: $(foreach level,$(HANDOFF_LEVELS),$(REAL_BUILD)/views/$(level)/README.txt)
 	ls -l $(addprefix $(REAL_BUILD)/views/,$(HANDOFF_LEVELS))

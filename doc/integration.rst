@@ -500,6 +500,45 @@ because OpenSTA drops the setup and hold checks on a scan flop's D pin when
 its shift-mode slack is the one that is signed off. The functional reports
 agree with sign-off's within 2.1 ps.
 
+Releases
+--------
+
+Both releases have the same ports, pins, outline, clock tree, budgets and
+partition. They differ only in the wake latency, the number of ``sclk``
+cycles for which a SIMD's clock must have been enabled before the top sends
+it an op or a load row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Wake latency
+     - Dispatch to ``cmp_done`` of the first op after a wake
+     - Layout
+     - Run
+   * - 1.0.1
+     - 4 cycles
+     - 26 cycles
+     - ``build/tattler_cu``, views in ``build/views/tattler_cu``
+     - R12
+   * - 1.1
+     - 2 cycles
+     - 24 cycles
+     - ``build/tattler_cu_eco1``, views in ``build/views/tattler_cu_eco1``
+     - R14
+
+Release 1.1 is an ECO on the routed top of release 1.0.1. The RTL, bench,
+constraints and layout scripts of release 1.0.1 stay in the repository as
+they are, and ``make`` still builds that top. The change lives in
+``eco/`` as patches to the RTL and the bench, which ``make`` applies to a
+copy under ``build/tattler_cu_eco1/source``. The ECO stage synthesizes that
+copy, finds the changed logic by random simulation of both netlists, adds
+four OR gates in free sites beside their loads and routes only the changed
+nets. No cell of release 1.0.1 moves, so the pin, clock and timing figures
+in these notes hold for both releases. Sign-off of the ECO'd top is
+configured in ``signoff/tattler_cu_eco1.toml`` and proves its netlist
+equivalent to the changed RTL.
+
 Rebuilding
 ----------
 
@@ -511,7 +550,9 @@ Rebuilding
    * - ``make signoff``
      - Builds both levels from the RTL to GDS where their inputs changed,
        runs the whole sign-off of the partition, writes its views, signs off
-       the top on them and runs the project's own checks
+       the top on them and runs the project's own checks, then builds the
+       ECO'd top of release 1.1 from the routed top, signs it off and runs
+       the own checks on it
    * - ``make views``
      - Writes the hand-off views of every level under ``build/views/``
    * - ``make own-checks``

@@ -388,8 +388,13 @@ Each SIMD has one issue arbiter for its four waves. A wave is eligible when:
   (see `Scoreboard`_), after the allocation check below,
 - for a ``LOAD`` or ``STORE`` that does not fault, the SIMD's gather buffer is
   free,
-- the SIMD's clock has been enabled for at least the wake latency of 4 cycles,
+- the SIMD's clock has been enabled for at least the wake latency,
 - the SIMD accepts an instruction (``iss_ready``).
+
+The wake latency is 4 cycles in release 1.0.1 and 2 cycles in release 1.1,
+which differs from it only by that change. A load row waits for the same
+latency. *Tattler-CU integration notes* ("Releases") says how each release is
+built.
 
 The arbiter picks one eligible wave, round robin starting after the last wave
 that it picked, and issues that wave's head op. A SIMD issues at most one op

@@ -351,6 +351,16 @@ configured, and reports it from the idle test. It also checks the bank bound,
 and that in functional mode a gated clock never rises while its enable
 register is low.
 
+Release 1.1 cuts the wake latency to 2 cycles and changes nothing else. The
+top then releases issue and load rows once the wake counter reaches 2, and
+the counter still runs to 4, so the change is one decode per SIMD. The first
+op after a wake is taken at the second edge of the partition's clock, one
+edge after the first that the gate passes, which leaves one cycle of margin.
+It reaches a bank at the fifth edge at the earliest, and the figure above is
+then 24 cycles. The change is made as an ECO on the routed top of release
+1.0.1, from the patches in ``eco/``. *Tattler-CU integration notes*
+("Releases") says how each release is built.
+
 The top's storage is clock gated by its load enables. That covers the
 head-op registers, the scoreboard words, the staging tags, the ``ld_*`` input
 register, the gather buffers and the output queue entries. With no wave

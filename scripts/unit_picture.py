@@ -232,6 +232,8 @@ def main():
                         help="cells whose instance name matches REGEX, drawn in the colour; the first match counts")
     parser.add_argument("--width", type=int, default=600, help="picture width in pixels")
     parser.add_argument("--margin", type=int, default=8, help="pixels around the die, where the pins are marked")
+    parser.add_argument("--ring", action="append", default=[], help="group whose cells also get a ring, to find them")
+    parser.add_argument("--window", help="draw only X0,Y0,X1,Y1 in um, such as the area of a change")
     arguments = parser.parse_args()
 
     try:
@@ -273,7 +275,17 @@ def main():
         sys.exit(f"unit_picture: {arguments.def_file} places no standard cell")
 
     # Draw the die, then the cells, the groups and the macros
-    canvas = Canvas(die, arguments.width, arguments.margin)
+    view = die
+    if arguments.window:
+        try:
+            corners = [round(float(value) * units) for value in arguments.window.split(",")]
+        except ValueError:
+            corners = []
+        if len(corners) != 4 or corners[0] >= corners[2] or corners[1] >= corners[3]:
+            sys.exit(f"unit_picture: --window {arguments.window} is not X0,Y0,X1,Y1 in um")
+        view = tuple(corners)
+        print(f"unit_picture: window {arguments.window} um", flush=True)
+    canvas = Canvas(view, arguments.width, arguments.margin)
     canvas.box(*die, (250, 250, 250))
     plain = 0
     marked = []
@@ -287,6 +299,18 @@ def main():
             marked.append((group["colour"], shape))
     for colour, shape in marked:
         canvas.box(*shape, colour, least=2)
+    ringed = [group["colour"] for group in groups if group["name"] in arguments.ring]
+    unknown_rings = sorted(set(arguments.ring) - {group["name"] for group in groups})
+    if unknown_rings:
+        sys.exit(f"unit_picture: --ring names no group: {', '.join(unknown_rings)}")
+    for colour, shape in marked:
+        if colour in ringed:
+            left, top = canvas.column(shape[0]), canvas.row(shape[3])
+            for size in (6, 7):
+                canvas.fill(left - size, top - size, left + size + 2, top - size + 1, colour)
+                canvas.fill(left - size, top + size + 1, left + size + 2, top + size + 2, colour)
+                canvas.fill(left - size, top - size, left - size + 1, top + size + 2, colour)
+                canvas.fill(left + size + 1, top - size, left + size + 2, top + size + 2, colour)
     for name, master, shape in macros:
         canvas.box(*shape, MACRO)
         canvas.frame(*shape, MACRO_EDGE)

@@ -59,3 +59,13 @@ $(tattler_cu_eco1_RESULTS)/5_route.odb: $(tattler_cu_eco1_DIR)/eco/edits.tcl $(t
 	grep "^eco:" $(tattler_cu_eco1_DIR)/eco/eco.log
 	cp $(tattler_cu_RESULTS)/6_final.sdc $(@D)/5_route.sdc
 	mv $(@D)/5_route.tmp.odb $@
+
+# Small picture of the changed area, with the new cells ringed
+.PHONY: tattler_cu_eco1-picture
+tattler_cu_eco1-picture: $(tattler_cu_eco1_DIR)/final/tattler_cu_eco1_change.png
+
+$(tattler_cu_eco1_DIR)/final/tattler_cu_eco1_change.png: $(tattler_cu_eco1_DIR)/final/tattler_cu_eco1.gds scripts/unit_picture.py
+	$(PYTHON) scripts/unit_picture.py $(tattler_cu_eco1_DIR)/final/tattler_cu_eco1.def $@ \
+		$(foreach lef,$(call level_lefs,tattler_cu_eco1),--lef $(lef)) --window 105,135,155,200 --width 500 \
+		--group 'new cells=^eco1_:#e01010' --group 'wake counters=^u_clock_control\.wake:#2060c0' \
+		--group 'issue=^g_issue:#20a040' --group 'load return=^u_load\.:#e0a000' --ring 'new cells'
