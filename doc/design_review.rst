@@ -246,9 +246,10 @@ was not checked here and is left to ``slack`` on the ECO's netlist.
        the 20th (21st). Set ``FIRST_ACCESS_EDGE`` to 5 and
        ``FIRST_RETIRE_EDGE`` to 20. With those bounds the four extra runs pass,
        and ``+test=random +seed=1`` reaches both bounds exactly.
-     - ``coverage`` and ``mutants`` through the extra bench, and the port-level
-       check of the first op's latency after a wake that is being added to the
-       bench
+     - ``coverage`` and ``mutants`` through the extra bench, and the bench's
+       port-level check of the first op after a wake, which reads 24 cycles
+       on the ECO (``bench_wake_op_cycles``). The bench patch in ``eco/``
+       sets both bounds, and the documents state both releases
    * - E2
      - The enable register and the first gated edge were checked at each of
        762 wakes in the patched runs (the 12 bench runs and the sweeps of E3
