@@ -11,6 +11,7 @@ STEPS = {
     "load-wait-proof": "make load-wait-proof",
     "signoff-cu_simd": "signoff run signoff/cu_simd.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-cu_simd",
     "signoff-tattler_cu": "signoff run signoff/tattler_cu.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-tattler_cu",
+    "signoff-tattler_cu_eco1": "make tattler_cu_eco1-source && signoff run signoff/tattler_cu_eco1.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-tattler_cu_eco1",
     "flow-cu_simd": "make ci NUM_CORES={cores}",
     "early-cu_simd": "make early-cu_simd NUM_CORES={cores}",
     "early-tattler_cu": "make early-tattler_cu NUM_CORES={cores}",

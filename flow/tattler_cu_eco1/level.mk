@@ -21,6 +21,9 @@ tattler_cu_eco1_FINAL_FILES = flow/tattler_cu_eco1/config.mk flow/tattler_cu/con
 $(eval $(call LEVEL_RULES,tattler_cu_eco1))
 
 # Patch a copy of the released RTL and bench
+.PHONY: tattler_cu_eco1-source
+tattler_cu_eco1-source: $(tattler_cu_eco1_SOURCE)/applied
+
 $(tattler_cu_eco1_DIR)/source.stamp: FORCE
 	$(STAMP) $@ $(tattler_cu_eco1_PATCHES) $(tattler_cu_RTL) $(wildcard tb/*.sv tb/*/*.sv)
 

@@ -129,7 +129,7 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: model and script tests, bench, mutants, the load-row wait proof, the partition through global placement with its equivalence proof, early sign-off of both levels, floorplan rules |
+| `make test` | the landing checks: model and script tests, bench, coverage and mutants of each configuration (the ECO'd top's too), the load-row wait proof, the partition through global placement with its equivalence proof, early sign-off of both levels, floorplan rules |
 | `make place` | the partition through placement |
 | `make tattler_cu-place` | the top through placement |
 | `make ci` | the partition through global placement and the equivalence proof |
