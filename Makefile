@@ -302,7 +302,7 @@ corner_view = $(if $(filter TT,$(1)),typical,$(if $(filter FF,$(1)),fast,slow))
 corner_libs = $(subst _slow.lib,_$(call corner_view,$(2)).lib,$(subst _SS_,_$(2)_,$(call slow_libs,$(1))))
 
 # Hand-off files of level $(1) loaded at the corners $(2)
-handoff_env = HANDOFF_DESIGN=$(1) HANDOFF_CORNERS="$(2)" HANDOFF_NETLIST=$(REAL_BUILD)/views/$(1)/$(1).v \
+handoff_env = HANDOFF_DESIGN=$(1) HANDOFF_TOP=$(or $($(1)_TOP),$(1)) HANDOFF_CORNERS="$(2)" HANDOFF_NETLIST=$(REAL_BUILD)/views/$(1)/$(1).v \
 	HANDOFF_LEFS="$(call level_lefs,$(1))" \
 	$(foreach corner,$(2),HANDOFF_LIBS_$(corner)="$(call corner_libs,$(1),$(corner))" \
 		HANDOFF_SPEF_$(corner)=$(REAL_BUILD)/views/$(1)/$(1)_$(corner).spef)

@@ -16,7 +16,7 @@ foreach lef $::env(HANDOFF_LEFS) {
     read_lef $lef
 }
 read_verilog $::env(HANDOFF_NETLIST)
-link_design $design
+link_design $::env(HANDOFF_TOP)
 
 # Read sign-off's extraction of each corner. A named SPEF would not reach
 # the delay calculation, so each is read under its corner only.
