@@ -121,6 +121,36 @@ estimates.
      - 0
      - 4,927.5 of own cells
      - `R10 top closure <r10_top_closure.rst>`_
+   * - R11
+     - both, release 1.0
+     - release bars, SIGNOFF PASS; views stopped at the top
+     - +212.1
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - as R10
+     - `R11 release 1.0 <r11_release.rst>`_
+   * - R12
+     - both, release 1.0.1
+     - release bars, SIGNOFF PASS; views complete
+     - +212.1
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - as R10
+     - `R12 release 1.0.1 <r12_release_1_0_1.rst>`_
+   * - R13
+     - ``tattler_cu_eco1``
+     - ECO, sign-off, SIGNOFF PASS
+     - +212.1
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 4,927.8 of own cells
+     - `R13 ECO 1 wake latency <r13_eco1_wake_latency.rst>`_
 
 RTL freeze
 ----------
@@ -135,3 +165,6 @@ The coverage check runs at every landing from the freeze on.
 The top's scan ports were widened from 21 to 28 bits in commit ``436329e``,
 because the scan shift check of R08 read the top's four ``sclk`` chains at
 1,735 flops against 671 in each partition chain (R10). No other RTL changed.
+Release 1.1 changes the top's wake decode, for the reason in the
+specification ("Clock gating and idle"), as a patch in ``eco/`` that is
+applied to a copy under ``build/``. The frozen RTL itself is unchanged.
