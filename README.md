@@ -20,8 +20,10 @@ with each unit's registers in colour (`doc/img/cu_simd_routed.png`).
 Both levels are **signed off** at the frozen outline. The whole sign-off of
 the partition `cu_simd` reads SIGNOFF PASS and that of the top `tattler_cu`
 reads SIGNOFF PASS with the partition's run passed on the same GDS and RTL
-(run R10, commit `1cb0c88`). The releases below passed the release bars of
-both levels from a clean checkout. `signoff/pending` is empty. The RTL is frozen as of commit `7e7c614`, with one change since (the
+(run R10, commit `1cb0c88`, and again in R12). The ECO'd top of release 1.1
+(`tattler_cu_eco1`, wake latency 2 cycles) reads SIGNOFF PASS with nothing of
+the released top moved (R13). The releases below passed their release bars
+from a clean checkout. `signoff/pending` is empty. The RTL is frozen as of commit `7e7c614`, with one change since (the
 scan ports, commit `436329e`), and the outlines are frozen at 94.176 x
 116.64 um and 276.912 x 244.35 um.
 
@@ -44,6 +46,9 @@ scan ports, commit `436329e`), and the outlines are frozen at 94.176 x
 | Static IR drop, top (estimate) | 1.0% | 0.42% VDD, 0.56% VSS | R10 |
 | Static IR drop, sum per rail (estimate) | 2.5% | 0.99% VDD, 1.08% VSS | own check, R10 |
 | Scan shift of one load at 100 MHz | | 6.71 us (longest chain 671 flops) | own check, R10 |
+| Dispatch to `cmp_done` of the first op after a wake | exactly 2 below release 1.0.1 in release 1.1 | 26 cycles (1.0.1), 24 cycles (1.1) | bench `+test=idle`, R12 and R13 |
+| ECO'd top: setup, hold, throughput | no negative slack, 8000 FMAs per kcycle | +212.1 ps, +12.8 ps, 8000 | R13 |
+| ECO'd top: start cells moved, removed or resized | none (frozen placement and clock tree) | 0; 4 cells added, 15 nets routed again | R13 |
 
 The IR and power figures are estimates, because the SRAM views are typical
 only. Sign-off takes the macros' power from those views (2.29 mW for each
@@ -60,7 +65,8 @@ it off from a clean checkout. The repository holds no tags.
 | Release | Commit | Run | Content |
 |---|---|---|---|
 | 1.0 | `36df8c7` | R11 | both levels signed off, the top's views stopped at its IR report |
-| 1.0.1 | see R12 | R12 | the same layouts, the top's views complete, repeatable GDS |
+| 1.0.1 | `678b550` | R12 | the same layouts, the top's views complete, repeatable GDS |
+| 1.1 | `f64ec1e` | R14 | release 1.0.1 and the ECO'd top with a wake latency of 2 cycles |
 
 Run R11 rebuilt release 1.0 with `make signoff NUM_CORES=6` (SIGNOFF PASS at
 both levels, own checks 7 of 7), then ran `signoff run signoff/NAME.toml
@@ -79,7 +85,21 @@ corners, netlists, SPEF of the three extraction corners, SDC for each mode,
 timing and IR reports, and a README of the views, all written by `make
 views` under `build/views/`. The run record lists the files with their
 sizes, the GDS checksums and the worst paths of each level. Figures that
-rest on the typical-only SRAM views are estimates.
+rest on the typical-only SRAM views are estimates. Run R12 rebuilt it from a
+clean checkout: `make signoff` (SIGNOFF PASS at both levels, own checks 7 of
+7), `--release` at both levels (SIGNOFF PASS) and `make views`, both levels
+complete. Its figures equal those of R10, and two rebuilds gave the same DEF
+and GDS bytes.
+
+Release 1.1 adds the ECO'd top `tattler_cu_eco1` beside the unchanged
+release 1.0.1. Its wake latency is 2 cycles, so the first op into a sleeping
+CU completes 2 cycles sooner (24 against 26 cycles from dispatch). The
+change lives in `eco/` as patches that `make` applies to a copy of the RTL
+and bench under `build/`, and the ECO stage (`flow/tattler_cu_eco1`) edits
+the routed top of release 1.0.1 with four OR gates and routes 15 nets again
+(R13). `make views` writes its views under `build/views/tattler_cu_eco1`.
+*Tattler-CU integration notes* ("Releases") says which layout belongs to
+which release. Run R14 records the release run.
 
 ### What is closed and what is open
 
@@ -92,7 +112,10 @@ measured ones. The partition's hold buffers are explained in R09 and were
 not changed, because its outline and views are frozen. Closed in release
 1.0.1: the top's hand-off views, a repeatable GDS, the picture of the routed
 partition, the worst paths of each sign-off run in its record, and the
-wake-latency mutant in the design's own bench.
+wake-latency mutant in the design's own bench. Closed in release 1.1: the
+wake latency of 2 cycles as a scripted ECO on the routed top, reviewed
+before it was written (design review, rows E1 to E8), signed off with its
+own configuration and with no start cell moved.
 
 Open or weak:
 
@@ -114,6 +137,10 @@ Open or weak:
   only in placement.
 - Hold at the fast corner is met by +12.8 ps at the top and 10.2 ps in
   the partition.
+- The ECO stage finds the patch by random simulation of both netlists, which
+  proves nothing by itself. Sign-off's equivalence check on the ECO'd top is
+  the proof. The stage stops, rather than repairs, where the change misses
+  timing, and that branch has never run.
 - The hand-off's shift-mode timing reports read more slack than sign-off,
   because OpenSTA drops the checks on a scan flop's D pin when `scan_en` is
   held at 1. The views' README says so. The functional reports agree with
@@ -133,7 +160,8 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make place` | the partition through placement |
 | `make tattler_cu-place` | the top through placement |
 | `make ci` | the partition through global placement and the equivalence proof |
-| `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks |
+| `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks, then the ECO'd top of release 1.1 from the routed top, its sign-off and own checks |
+| `make tattler_cu_eco1-eco` | the ECO stage alone: patch, synthesize, compare, edit, place and route the released top |
 | `make views` | the hand-off views of each level under `build/views/`, after `make signoff` |
 | `make cell-counts` | the placed cells of each routed level and of the whole CU |
 
