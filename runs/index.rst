@@ -151,6 +151,16 @@ estimates.
      - 0
      - 4,927.8 of own cells
      - `R13 ECO 1 wake latency <r13_eco1_wake_latency.rst>`_
+   * - R14
+     - all three, release 1.1
+     - release bars, SIGNOFF PASS; views complete
+     - +212.1
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - as R12 and R13
+     - `R14 release 1.1 <r14_release_1_1.rst>`_
 
 RTL freeze
 ----------
