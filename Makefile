@@ -70,7 +70,8 @@ $(1)_RESULTS := $(REAL_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_FLOORPLAN_FILES ?= flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/common/tapcell.tcl \
 	flow/common/scan_swap.tcl $($(1)_SDC) $(PLATFORM_DIR)/MANIFEST
 $(1)_PLACE_FILES ?= flow/$(1)/config.mk flow/common/scan_stitch.tcl flow/common/pre_place_repair.tcl \
-	$(wildcard flow/$(1)/clock_entry.tcl)
+	flow/common/spares.tcl flow/common/spares_and_chains.tcl flow/common/spare_gates.tcl \
+	$(wildcard flow/$(1)/clock_entry.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/spares.tcl flow/$(1)/spare_mix.tcl)
 $(1)_CTS_FILES ?= flow/$(1)/config.mk tools/tools.mk flow/common/post_cts.tcl $(wildcard flow/$(1)/pre_cts.tcl) $($(1)_SDC)
 $(1)_ROUTE_FILES ?= flow/$(1)/config.mk $(wildcard flow/$(1)/*route*.tcl)
 $(1)_FINAL_FILES ?= flow/$(1)/config.mk flow/common/final_report.tcl flow/common/gds_pins.py flow/common/picture.tcl
@@ -191,6 +192,14 @@ $$($(1)_DIR)/signoff.done: $$($(1)_DIR)/signoff.stamp
 		signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(REAL_BUILD)/signoff/$(1) \
 		2>&1 | tee $$($(1)_DIR)/signoff.log
 	touch $$@
+
+# Spare mix from the synthesized netlist's control logic, written into the
+# level's flow folder and committed
+.PHONY: spare-plan-$(1)
+spare-plan-$(1): $$($(1)_DIR)/synth/$(1).v
+	$(PYTHON) scripts/spare_plan.py --top $(or $($(1)_TOP),$(1)) --netlist $$< \
+		$$(foreach lib,$$(call slow_libs,$(1)),--lib $$(lib)) \
+		--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $$($(1)_SPARE_ARGS) --out flow/$(1)/spare_mix.tcl
 
 # Checks of the global placement, and the proof of its netlist
 $(1)-checks: $$($(1)_DIR)/gp_checks/passed

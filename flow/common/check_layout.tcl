@@ -97,6 +97,17 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup_ends.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $out/setup_path.rpt
 
+# Spare cells with their dont_touch flags, which the DEF does not carry
+set channel [open $out/spares.tsv w]
+puts $channel "name\tmaster\tdont_touch\tstatus"
+foreach inst [$block getInsts] {
+    if {[regexp {^spare(tie)?_} [$inst getName]]} {
+        puts $channel [join [list [$inst getName] [[$inst getMaster] getName] [$inst isDoNotTouch] \
+            [$inst getPlacementStatus]] \t]
+    }
+}
+close $channel
+
 # Netlists: one as placed, and one without scan outputs for the proof
 set design $::env(DESIGN_NAME)
 write_verilog -remove_cells {TAPCELL*} $out/$design.v

@@ -48,7 +48,11 @@ export PLACE_PINS_ARGS = -exclude left:* -exclude top:* -exclude bottom:*
 # Placement
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 4
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/spares_and_chains.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export SPARE_PLAN = $(FLOW_DIR)/cu_simd/spares.tcl
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spare_gates.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cu_simd/clock_entry.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/common/pre_place_repair.tcl
 export TNS_END_PERCENT = 100

@@ -22,3 +22,6 @@ $(cu_simd_DIR)/final/cu_simd_small.png: $(cu_simd_DIR)/final/cu_simd.gds scripts
 		--group 'lanes=^g_lane:#d04020' --group 'collectors=^u_collector:#2060c0' \
 		--group 'bank registers=^u_bank[0-3]\.:#20a040' --group 'load queue=^u_load_queue:#e0a000' \
 		--group 'sequencer=^u_sequencer:#8040c0' --group 'writeback=^u_writeback:#00a0a0'
+
+# Spare mix: the wide gates most used outside the lanes' datapath
+cu_simd_SPARE_ARGS = --datapath '^g_lane' --wide 3

@@ -63,7 +63,11 @@ export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/tattler_cu/pin_report.tcl
 
 # Placement, with the top's own scan chains stitched after a first pass
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/tattler_cu/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/common/spares_and_chains.tcl
+export SCAN_STITCH_TCL = $(FLOW_DIR)/tattler_cu/scan_stitch.tcl
+export SPARE_PLAN = $(FLOW_DIR)/tattler_cu/spares.tcl
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spare_gates.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/tattler_cu/port_buffers.tcl
 export TNS_END_PERCENT = 100
 

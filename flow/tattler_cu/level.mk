@@ -28,6 +28,10 @@ tattler_cu_CTS_FILES = flow/tattler_cu/config.mk flow/tattler_cu/clock_prepare.t
 
 tattler_cu_ROUTE_FILES = flow/tattler_cu/config.mk $(wildcard tools/tattler_cu_*)
 
+# Spare mix: the wide gates most used in the top's logic, which is control
+# logic almost throughout, and AND5, on the worst path of the wake decode
+tattler_cu_SPARE_ARGS = --wide 5 --include AND5
+
 $(eval $(call LEVEL_RULES,tattler_cu))
 
 # Abstract of the partition
