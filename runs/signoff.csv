@@ -4,18 +4,18 @@ cu_simd,bench_fmas_per_kcycle,8000
 cu_simd,bench_wake_op_cycles,26
 cu_simd,bench_window_end_ns,2593.8
 cu_simd,bench_window_start_ns,1653.8
-cu_simd,cell_area_um2,2411.68
+cu_simd,cell_area_um2,2438.62
 cu_simd,core_area_um2,10092.6
 cu_simd,die_area_um2,10984.7
 cu_simd,excepted_endpoints,0
 cu_simd,exceptions,2
-cu_simd,hold_slack_ns,0.010153
+cu_simd,hold_slack_ns,0.012932
 cu_simd,period_ns,1.25
-cu_simd,power_mw,26.6762
-cu_simd,setup_slack_ns,0.053388
+cu_simd,power_mw,26.8433
+cu_simd,setup_slack_ns,0.050574
 cu_simd,synth_cells,14796
-cu_simd,timed_endpoints,12072
-cu_simd,wire_length_um,120412
+cu_simd,timed_endpoints,12084
+cu_simd,wire_length_um,116044
 tattler_cu,bench_cycles,2504
 tattler_cu,bench_fmas_per_kcycle,8000
 tattler_cu,bench_wake_op_cycles,26
