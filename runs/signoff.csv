@@ -21,19 +21,19 @@ tattler_cu,bench_fmas_per_kcycle,8000
 tattler_cu,bench_wake_op_cycles,26
 tattler_cu,bench_window_end_ns,2593.8
 tattler_cu,bench_window_start_ns,1653.8
-tattler_cu,cell_area_um2,4927.47
+tattler_cu,cell_area_um2,4892.13
 tattler_cu,core_area_um2,67663.4
 tattler_cu,die_area_um2,67663.4
 tattler_cu,excepted_endpoints,2
 tattler_cu,exceptions,4
-tattler_cu,hold_slack_ns,0.012795
+tattler_cu,hold_slack_ns,0.013528
 tattler_cu,max_delays_ns,1.25
 tattler_cu,period_ns,1.25
-tattler_cu,power_mw,125.081
-tattler_cu,setup_slack_ns,0.212133
-tattler_cu,synth_cells,21114
-tattler_cu,timed_endpoints,33444
-tattler_cu,wire_length_um,305221
+tattler_cu,power_mw,125.633
+tattler_cu,setup_slack_ns,0.111446
+tattler_cu,synth_cells,21206
+tattler_cu,timed_endpoints,33472
+tattler_cu,wire_length_um,306804
 tattler_cu_eco1,bench_cycles,2502
 tattler_cu_eco1,bench_fmas_per_kcycle,8000
 tattler_cu_eco1,bench_wake_op_cycles,24
