@@ -323,3 +323,88 @@ was not checked here and is left to ``slack`` on the ECO's netlist.
      - None
      - None needed.
      - ``+test=memory``
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+Release 1.2 puts spare cells into the base layers of both levels and makes
+the wake-latency change of the first ECO again in metal alone. The plan for
+the spares and the metal-only mode was read against the requirements and the
+released project, and each case below was worked through the released
+layouts, the flow scripts and sign-off's checks. Idle power, SLVT share, IR
+drop, the spine's density, the outlines and the south pins gave no failing
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flop with its clock pin tied is an unclocked register for
+       ``check_setup``. The top's placement check fails on any warning
+       there, so make stops before the clock tree, and sign-off's
+       ``constrained`` fails the same way on a layout that gets the spares
+       later. Connecting a spare flop's clock in an ECO adds a sink, which
+       ``[frozen] clock_tree`` rejects, and a flop off the chains breaks full
+       scan.
+     - Serious
+     - The spare flops go in before the chains are stitched, without
+       ``dont_touch``, clocked by ``sclk`` from the ungated branch (the
+       clock port's net before the tree) with D tied, so that the tree
+       builds them as ordinary sinks and the chains take them. An ECO then
+       rewires only D and QN.
+     - The placement check and ``constrained`` on both levels' layouts with
+       spares, the scan shift simulation through every chain, the floorplan
+       check's rule on spare flops, and ``frozen`` on the ECO level
+   * - S2
+     - One spare or a pair of two-input spares cannot build a wide gate of
+       the patch. The patch finder copies each new gate's master from the
+       resynthesized netlist, and the top's issue and drain logic uses AND5
+       and similar gates, so a later fix that changes such a gate cannot be
+       made in metal. ECO 1 (four OR2 gates) is not affected.
+     - Serious
+     - The spare mix adds the wide gates that the level's control logic uses
+       most (counted from the synthesized netlist by
+       ``scripts/spare_plan.py``), and AND5 at the top. The metal-only mode
+       synthesizes the patched RTL again with every function outside the mix
+       set don't-use, maps each new gate one to one onto a spare and stops,
+       naming the missing function and the nearest group, where none fits.
+     - The ECO stage's test on a patch that needs a function that no group
+       holds, which must stop
+   * - S3
+     - Connecting or disconnecting a pin of a ``dont_touch`` instance is an
+       error in the database, so the ECO's first edit of a spare fails. The
+       spare stage meets the same error when it ties a new gate's inputs.
+     - Minor
+     - The spare stage sets ``dont_touch`` once a group is connected. The
+       ECO clears it on the spares it uses and sets it again after the
+       rewiring.
+     - The spare stage's log, and the ECO stage's log and edits
+   * - S4
+     - The router moves more than the changed nets. In R13 it routed 15 nets
+       where 13 had changed, and it can move clock trunks. The stage of
+       release 1.1 timed only the paths through the new cells, so a moved
+       trunk against the top's +12.8 ps of hold would first be seen at
+       sign-off, and the list of changed layers would be wrong.
+     - Minor
+     - The stage compares every signal net's wiring before and after
+       routing, lists each net whose wiring changed with its layers, and
+       times the whole top at SS and FF in both modes before it writes the
+       database.
+     - The ECO stage's reports, and ``frozen``'s ``nets_rerouted`` and
+       ``base_layers`` on the ECO level
+   * - S5
+     - Leaving the partition without spares leaves most of the CU without a
+       metal-only path. About two thirds of the CU's placed cells are in the
+       partitions, and the reason given for leaving them out (utilization)
+       does not hold, because about 20 um2 of spares raises the partition's
+       52.0% by about 0.2 points at the frozen outline.
+     - Minor
+     - The partition gets about 1% spares, sized so that its utilization
+       rises by no more than about 0.3 points, and is laid out again.
+     - The floorplan figures check and the partition's sign-off

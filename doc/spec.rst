@@ -504,9 +504,10 @@ east edge on M4 and M6, where they use about a tenth of the slots.
    The routed partition, with the eight register file macros in dark slate,
    the lane registers in red, the operand collectors in blue, the banks'
    address and write registers in green, the load queue in amber, the
-   sequencer in purple and the writeback in teal. The other cells are light
-   grey, the pins on the east edge are marked black on M4 and magenta on M6,
-   and ``make cu_simd-picture`` draws the picture from the final layout.
+   sequencer in purple, the writeback in teal and the ten spare groups in
+   red with a ring. The other cells are light grey, the pins on the east
+   edge are marked black on M4 and magenta on M6, and ``make
+   cu_simd-picture`` draws the picture from the final layout (R15).
 
 Layers
 ~~~~~~
@@ -651,6 +652,143 @@ Beside the ``signoff`` command, short scripts of the project run a scan shift
 simulation through each chain, a short four-state simulation in which no
 control output is unknown after reset, flat timing across the hierarchy and
 the idle-power comparison.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later fix of a
+few gates can be made in metal alone. The spares stand in small groups of
+mixed gates, each group able to build a change of a few gates, and every
+lattice group also holds one spare flop. ECO 1 of release 1.1 needed one OR2
+in each of four places in the top's wake decode, which every group can give.
+
+.. list-table:: Spare population of each level
+   :header-rows: 1
+
+   * - Function
+     - Master
+     - ``cu_simd``
+     - ``tattler_cu``
+   * - Inverter
+     - ``INVx1``
+     - 20
+     - 42
+   * - Buffer
+     - ``BUFx2``
+     - 10
+     - 21
+   * - NAND2, NOR2, AND2, OR2
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR2x2``
+     - 10 each
+     - 21 each
+   * - AOI21, OAI21, AOI22, OAI22
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 10 each
+     - 21 each
+   * - XOR2
+     - ``XOR2x2``
+     - 10
+     - 21
+   * - AO32, AO21
+     - ``AO32x1``, ``AO21x1``
+     - 10 each
+     - 21 each
+   * - AO221
+     - ``AO221x1``
+     - 10
+     -
+   * - OA332, OA211, OA331, AND5
+     - ``OA332x1``, ``OA211x2``, ``OA331x1``, ``AND5x1``
+     -
+     - 21 each
+   * - Scan flop
+     - ``SDFHx1``
+     - 6
+     - 14
+   * - Spares in all
+     -
+     - 156 in 10 groups
+     - 392 in 21 groups
+   * - Tie cells
+     - ``TIELOx1``
+     - 46
+     - 119
+
+.. figure:: img/tattler_cu_spares.png
+   :alt: Routed top with its 21 spare groups in the spine and the channels
+
+   The routed top of R15 with the partitions and SRAMs in dark slate, the
+   spare groups in red with a ring, the issue registers in green and the
+   clock control's registers in amber. ``make tattler_cu-spares-picture``
+   draws it from the final layout.
+
+All spares are RVT. The base set (inverters to XOR2) is the same at both
+levels, and the library has no multiplexer. The wider gates are those that
+synthesis uses most in each level's control logic, counted from the
+synthesized netlist by ``scripts/spare_plan.py`` (``make spare-plan-LEVEL``
+writes ``flow/LEVEL/spare_mix.tcl``). In the partition the control logic is
+every gate in the fan-in of a register outside the lanes, where AO32 (950),
+AO21 (370) and AO221 (196) lead. The top's logic is control logic almost
+throughout, and AO32 (1,418), AO21 (752), OA332 (723), OA211 (665) and
+OA331 (634) lead. AND5 is added at the top because the worst path of the ECO'd top of release
+1.1 (R13) runs through one. The partition holds about 1.1% of
+its 14,796 synthesized cells as spares and the top about 1.9% of its 21,114.
+
+Groups lie on a lattice over the core (44 x 37 um in the partition, 44 x 48
+um at the top), at the free place nearest each lattice point, and the
+lattice groups hold the flops. Extra groups of gates stand over the units
+where most control logic lies, at the middle of the unit's placed cells: two
+over the sequencer and two over the operand collectors in the partition,
+four over the issue logic, two over the scoreboards and one over the clock
+control at the top. The partition has 6 lattice groups and 4 extra ones, the
+top 14 and 7. No group lies inside a partition, within a macro's row halo,
+in the ``refclk`` region or within the port band along an edge with signal
+pins (5.4 um in the partition, 10.8 um at the top). A group takes two
+neighbouring rows, about 4 um long.
+
+Spares are named ``spare_<group>_<n>``, where the group is ``grid<r><c>``
+for a lattice point or the unit's label with a number (``seq0``,
+``coll1``, ``issue2``, ``score0``, ``clock0``), and *n* counts the group's
+gates in the order of the table, the flop last. An ECO finds spares by that
+name, never by position. Tie cells are named ``sparetie_<group>_<k>``.
+
+Every gate input is tied low through a tie cell of its group, with at most
+12 inputs on a tie cell (the SDC sets no fanout limit, and the library none
+on tie cells). Gate outputs are left open. The gates and tie cells carry
+``dont_touch``, so that repair does not remove or resize them, and an ECO
+must clear it on the spares that it uses. The spare flops carry no
+``dont_touch``, because the tree builder stops on a ``dont_touch`` sink.
+They are clocked by ``sclk`` from the level's ungated branch, take D from a
+tie cell and ``scan_en`` on SE, and sit on the scan chains. The tree builds
+them as ordinary sinks, and an ECO rewires only their D and QN, so the
+frozen clock tree is not touched. A flop with a tied clock would be an
+unclocked register.
+
+The spare flops are placed after the first global placement, before the
+chains are stitched, and the gates after global placement. Both are fixed
+there, so that placement, repair, the clock tree and fill go around them,
+and they come through routing in place and unchanged.
+
+.. list-table:: Cost of the spares (release 1.2 against release 1.1)
+   :header-rows: 1
+
+   * - Figure
+     - ``cu_simd``
+     - ``tattler_cu``
+   * - Cell area of the spares and tie cells
+     - 19.7 um2
+     - 51.0 um2
+   * - Utilization of the partition's core
+     - 52.0% to 52.3%
+     -
+   * - Idle standard-cell power of the CU
+     - 4.72 to 4.79 mW (12.2% of full load in both)
+     -
+
+The spares take 0.19 points of the partition's core. The other 0.12 points
+come from repair, which sized the logic around the fixed groups 12 um2
+larger. The idle power counts the spares' leakage and the
+spare flops' clock power. The figures come from runs R14 and R15.
 
 Budgets
 -------

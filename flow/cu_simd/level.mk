@@ -12,7 +12,8 @@ cu_simd_FLOORPLAN_FILES = flow/cu_simd/config.mk flow/cu_simd/outline.tcl flow/c
 
 $(eval $(call LEVEL_RULES,cu_simd))
 
-# Small picture of the routed partition, with the registers of each unit in colour
+# Small picture of the routed partition, with the registers of each unit and
+# the spare groups in colour
 .PHONY: cu_simd-picture
 cu_simd-picture: $(cu_simd_DIR)/final/cu_simd_small.png
 
@@ -21,7 +22,8 @@ $(cu_simd_DIR)/final/cu_simd_small.png: $(cu_simd_DIR)/final/cu_simd.gds scripts
 		$(foreach lef,$(call level_lefs,cu_simd),--lef $(lef)) \
 		--group 'lanes=^g_lane:#d04020' --group 'collectors=^u_collector:#2060c0' \
 		--group 'bank registers=^u_bank[0-3]\.:#20a040' --group 'load queue=^u_load_queue:#e0a000' \
-		--group 'sequencer=^u_sequencer:#8040c0' --group 'writeback=^u_writeback:#00a0a0'
+		--group 'sequencer=^u_sequencer:#8040c0' --group 'writeback=^u_writeback:#00a0a0' \
+		--group 'spares=^spare(tie)?_:#e01010' --ring spares
 
 # Spare mix: the wide gates most used outside the lanes' datapath
 cu_simd_SPARE_ARGS = --datapath '^g_lane' --wide 3

@@ -58,3 +58,14 @@ $(tattler_cu_DIR)/final/tattler_cu_small.png: $(tattler_cu_DIR)/final/tattler_cu
 	LAYOUT_DEF=$(tattler_cu_DIR)/final/tattler_cu.def LAYOUT_PNG=$@ LAYOUT_LEFS="$(call level_lefs,tattler_cu)" \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/tattler_cu/picture.tcl > $(@:.png=.log) 2>&1 \
 		|| { tail -20 $(@:.png=.log); exit 1; }
+
+# Picture of the routed top's spare groups, with the issue logic and clock
+# control that the extra groups stand over
+.PHONY: tattler_cu-spares-picture
+tattler_cu-spares-picture: $(tattler_cu_DIR)/final/tattler_cu_spares.png
+
+$(tattler_cu_DIR)/final/tattler_cu_spares.png: $(tattler_cu_DIR)/final/tattler_cu.gds scripts/unit_picture.py
+	$(PYTHON) scripts/unit_picture.py $(tattler_cu_DIR)/final/tattler_cu.def $@ \
+		$(foreach lef,$(call level_lefs,tattler_cu),--lef $(lef)) --width 700 \
+		--group 'spares=^spare(tie)?_:#e01010' --group 'issue=^g_issue:#20a040' \
+		--group 'clock control=^u_clock_control\.:#e0a000' --ring spares
