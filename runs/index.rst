@@ -161,6 +161,16 @@ estimates.
      - 0
      - as R12 and R13
      - `R14 release 1.1 <r14_release_1_1.rst>`_
+   * - R15
+     - both, spare cells
+     - SIGNOFF PASS at both levels, own checks 7 of 7
+     - +111.4
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 2,438.62 and 4,892.13
+     - `R15 spare cells in both levels <r15_spare_cells.rst>`_
 
 RTL freeze
 ----------
