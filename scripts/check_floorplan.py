@@ -318,8 +318,8 @@ class Port:
 class Design:
     SIMPLE = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "TECHNOLOGY", "HISTORY", "TRACKS",
               "GCELLGRID", "COMPONENTMASKSHIFT"}
-    SKIPPED = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "GROUPS",
-               "FILLS", "SLOTS", "PINPROPERTIES", "SCANCHAINS"}
+    SKIPPED = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "GROUPS", "FILLS", "SLOTS",
+               "PINPROPERTIES", "SCANCHAINS"}
 
     def __init__(self):
         self.name = None
@@ -329,6 +329,7 @@ class Design:
         self.components = {}
         self.ports = {}
         self.blockages = []
+        self.regions = {}
         self.supply_layers = defaultdict(set)
         self.nets = defaultdict(list)
 
@@ -336,7 +337,7 @@ class Design:
         tokens = Tokens(path)
         readers = {"COMPONENTS": self.read_component, "PINS": self.read_port,
                    "BLOCKAGES": self.read_blockage, "SPECIALNETS": self.read_special_net,
-                   "NETS": self.read_net}
+                   "NETS": self.read_net, "REGIONS": self.read_region}
         while True:
             keyword = tokens.next()
             if keyword == "END":
@@ -520,6 +521,24 @@ class Design:
         if kind == "PLACEMENT":
             self.blockages.extend(rects)
 
+    def read_region(self, tokens):
+        name = clean(tokens.next())
+        boxes = []
+        while tokens.peek() == "(":
+            boxes.append(self.rect(tokens))
+        while (token := tokens.next()) != ";":
+            if token != "+":
+                tokens.fail(f"unexpected '{token}' in region {name}")
+            keyword = tokens.next()
+            if keyword == "TYPE":
+                tokens.next()
+            elif keyword == "PROPERTY":
+                while tokens.peek() not in ("+", ";"):
+                    tokens.next()
+            else:
+                tokens.fail(f"unknown region option {keyword}")
+        self.regions[name] = boxes
+
     def connections(self, tokens, net):
         while tokens.peek() == "(":
             tokens.next()
@@ -628,14 +647,15 @@ class Design:
 
 # Flow settings
 
-def read_config(path, platform):
+def read_config(path, platform, extra=()):
     if not Path(path).is_file():
         raise Unreadable(f"{path}: no such file")
+    names = CONFIG_NAMES + [name for name in extra if name not in CONFIG_NAMES]
     lines = [f"include {path}"]
-    lines += [f"$(info @{name}=$({name}))" for name in CONFIG_NAMES]
+    lines += [f"$(info @{name}=$({name}))" for name in names]
     lines.append("all: ;")
     environment = {key: value for key, value in os.environ.items()
-                   if key not in CONFIG_NAMES and key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+                   if key not in names and key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
     try:
         result = subprocess.run(
             ["make", "--no-print-directory", "-s", "-f", "-", f"PLATFORM_DIR={platform}", "all"],
@@ -662,6 +682,235 @@ def config_number(config, name):
         return float(value)
     except ValueError:
         raise Unreadable(f"config: {name} = '{value}' is not a number")
+
+
+# Spare plan and listing
+
+PLAN_SETTINGS = {"spare_mix", "spare_flop", "spare_tie", "spare_tie_fanout", "spare_grid", "spare_dense",
+                 "spare_clock", "spare_keep_out", "spare_port_edges", "spare_port_band"}
+PLAN_OPTIONAL = {"spare_lattice_skip": []}
+ENV_VALUE = re.compile(r"\$::env\((\w+)\)")
+SOURCE_BESIDE = re.compile(r"file join \[file dirname \[info script\]\] ([\w.-]+)")
+LISTING_HEADER = ["name", "master", "dont_touch", "status"]
+
+
+def tcl_braced(text, at, where):
+    """End of the braced word that opens at text[at], past its closing brace."""
+    depth = 0
+    while at < len(text):
+        char = text[at]
+        if char == "\\":
+            at += 2
+            continue
+        depth += {"{": 1, "}": -1}.get(char, 0)
+        at += 1
+        if depth == 0:
+            return at
+    raise Unreadable(f"{where}: brace not closed")
+
+
+def tcl_bracketed(text, at, where):
+    depth = 0
+    while at < len(text):
+        depth += {"[": 1, "]": -1}.get(text[at], 0)
+        at += 1
+        if depth == 0:
+            return at
+    raise Unreadable(f"{where}: bracket not closed")
+
+
+def tcl_commands(path):
+    """Commands of a Tcl file as (line, words), each word a (kind, text) pair
+    of kind brace, bracket or bare; quoted words are not read."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+
+    def where(at):
+        return f"{path}:{text.count(chr(10), 0, at) + 1}"
+
+    commands, words, line, at = [], [], 0, 0
+    while at < len(text):
+        char = text[at]
+        if char in "\n;":
+            if words:
+                commands.append((line, words))
+                words = []
+            at += 1
+        elif char in " \t\r":
+            at += 1
+        elif text.startswith("\\\n", at):
+            at += 2
+        elif char == "#" and not words:
+            end = text.find("\n", at)
+            at = len(text) if end < 0 else end
+        elif char == '"':
+            raise Unreadable(f"{where(at)}: quoted words are not read, use braces")
+        else:
+            if not words:
+                line = text.count("\n", 0, at) + 1
+            if char == "{":
+                end = tcl_braced(text, at, where(at))
+                words.append(("brace", text[at + 1:end - 1]))
+            elif char == "[":
+                end = tcl_bracketed(text, at, where(at))
+                words.append(("bracket", text[at + 1:end - 1]))
+            else:
+                end = at
+                while end < len(text) and text[end] not in " \t\r\n;":
+                    end += 1
+                words.append(("bare", text[at:end]))
+            if end < len(text) and text[end] not in " \t\r\n;":
+                raise Unreadable(f"{where(end)}: extra characters after a word")
+            at = end
+    if words:
+        commands.append((line, words))
+    return commands
+
+
+def tcl_list(text, where):
+    items, at = [], 0
+    while True:
+        while at < len(text) and text[at].isspace():
+            at += 1
+        if at == len(text):
+            return items
+        if text[at] == "{":
+            end = tcl_braced(text, at, where)
+            items.append(text[at + 1:end - 1])
+        else:
+            end = at
+            while end < len(text) and not text[end].isspace():
+                end += 1
+            item = text[at:end]
+            if any(char in item for char in '\\"{}'):
+                raise Unreadable(f"{where}: list item {item} needs braces")
+            items.append(item)
+        if end < len(text) and not text[end].isspace():
+            raise Unreadable(f"{where}: extra characters after a list item")
+        at = end
+
+
+class SparePlan:
+    """The settings of a level's spare plan, read from the plain set and
+    source commands that it uses; a value may be $::env(NAME) of the
+    level's config.mk."""
+
+    def __init__(self, path):
+        self.path = Path(path)
+        self.files = []
+        self.raw = {}
+        self.read(self.path)
+        missing = sorted(PLAN_SETTINGS - set(self.raw))
+        if missing:
+            raise Unreadable(f"{self.path}: sets no {', '.join(missing)}")
+
+    def read(self, path):
+        if path in self.files:
+            raise Unreadable(f"{path}: sourced twice")
+        self.files.append(path)
+        for line, words in tcl_commands(path):
+            where = f"{path}:{line}"
+            kinds = [kind for kind, _ in words]
+            command = words[0][1]
+            if command == "source" and kinds == ["bare", "bracket"]:
+                found = SOURCE_BESIDE.fullmatch(" ".join(words[1][1].split()).replace("[ ", "[").replace(" ]", "]"))
+                if not found:
+                    raise Unreadable(f"{where}: cannot follow source [{words[1][1]}]")
+                self.read(path.parent / found.group(1))
+            elif command == "set" and kinds[:2] == ["bare", "bare"] and len(words) == 3:
+                name = words[1][1]
+                if name not in PLAN_SETTINGS and name not in PLAN_OPTIONAL:
+                    raise Unreadable(f"{where}: {name} is not a setting of a spare plan")
+                kind, value = words[2]
+                if kind == "brace":
+                    self.raw[name] = ("list", tcl_list(value, where), where)
+                elif kind == "bare" and ENV_VALUE.fullmatch(value):
+                    self.raw[name] = ("env", ENV_VALUE.fullmatch(value).group(1), where)
+                elif kind == "bare" and not any(char in value for char in '$[]\\"'):
+                    self.raw[name] = ("word", value, where)
+                else:
+                    raise Unreadable(f"{where}: cannot read the value of {name}")
+            else:
+                raise Unreadable(f"{where}: cannot read '{' '.join(text for _, text in words)[:60]}'")
+
+    def environment(self):
+        return sorted({value for kind, value, _ in self.raw.values() if kind == "env"})
+
+    def resolve(self, config, config_path):
+        values = {}
+        for name, (kind, value, where) in self.raw.items():
+            if kind == "env":
+                if value not in config:
+                    raise Unreadable(f"{where}: $::env({value}) of {name} is not set in {config_path}")
+                values[name] = (config[value].split(), where)
+            elif kind == "word":
+                values[name] = ([value], where)
+            else:
+                values[name] = (value, where)
+
+        def words(name, count=None):
+            items, where = values.get(name, (PLAN_OPTIONAL.get(name), None))
+            if count is not None and len(items) != count:
+                raise Unreadable(f"{where}: {name} takes {count} value{'s' if count > 1 else ''}, not {len(items)}")
+            return items, where
+
+        def number(name, text, where, kind=float, low=0):
+            try:
+                value = kind(text)
+            except ValueError:
+                value = None
+            if value is None or value < low:
+                raise Unreadable(f"{where}: {name} holds '{text}', not a number of at least {low}")
+            return value
+
+        items, where = words("spare_mix")
+        if not items or len(items) % 2:
+            raise Unreadable(f"{where}: spare_mix takes master and count pairs")
+        self.mix = [(master, number("spare_mix", count, where, int, 1))
+                    for master, count in zip(items[0::2], items[1::2])]
+        self.flop = words("spare_flop", 1)[0][0]
+        self.tie = words("spare_tie", 1)[0][0]
+        self.clock = words("spare_clock", 1)[0][0]
+        items, where = words("spare_tie_fanout", 1)
+        self.fanout = number("spare_tie_fanout", items[0], where, int, 1)
+        items, where = words("spare_grid", 2)
+        self.grid = tuple(number("spare_grid", item, where, float, 1e-3) for item in items)
+        items, where = words("spare_dense")
+        if len(items) % 3:
+            raise Unreadable(f"{where}: spare_dense takes label, pattern and count triples")
+        self.dense = [(label, pattern, number("spare_dense", count, where, int, 1))
+                      for label, pattern, count in zip(items[0::3], items[1::3], items[2::3])]
+        self.keep_out = words("spare_keep_out")[0]
+        items, where = words("spare_port_edges")
+        strays = [item for item in items if item not in EDGES]
+        if strays:
+            raise Unreadable(f"{where}: spare_port_edges names {', '.join(strays)}, not an edge")
+        self.port_edges = items
+        items, where = words("spare_port_band", 1)
+        self.port_band = number("spare_port_band", items[0], where)
+        self.lattice_skip = words("spare_lattice_skip")[0]
+        return self
+
+
+def read_listing(path):
+    """Spare cells of a level's listing, by name: master, dont_touch and status."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error.strerror}")
+    if not lines or lines[0].split("\t") != LISTING_HEADER:
+        raise Unreadable(f"{path}:1: the header is not {' '.join(LISTING_HEADER)}")
+    cells = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(LISTING_HEADER) or fields[2] not in ("0", "1"):
+            raise Unreadable(f"{path}:{number}: cannot read '{line[:60]}'")
+        if fields[0] in cells:
+            raise Unreadable(f"{path}:{number}: {fields[0]} is listed twice")
+        cells[fields[0]] = (fields[1], fields[2] == "1", fields[3])
+    return cells
 
 
 # Netlist views for the scan rules
@@ -816,7 +1065,7 @@ def element_name(element):
 # Rules
 
 class Check:
-    def __init__(self, level, design, library, config, rules):
+    def __init__(self, level, design, library, config, rules, plan=None, spare_listing=None):
         self.level = level
         self.design = design
         self.library = library
@@ -827,6 +1076,9 @@ class Check:
         self.units = design.units
         self.netlist = None
         self.traced = None
+        self.plan = plan
+        self.spare_listing = spare_listing
+        self.spare_cells = None
 
         # Core: a fixed CORE_AREA, else the die less CORE_SPACE
         die = design.die
@@ -899,6 +1151,24 @@ class Check:
         netlist = self.nets()
         return [component.name for component in self.design.components.values()
                 if netlist.is_flop(self.library.masters[component.master])]
+
+    def spares(self):
+        if self.plan is None:
+            raise Unreadable("no spare plan given (--spare-plan)")
+        if self.spare_cells is None:
+            self.spare_cells = Spares(self)
+        return self.spare_cells
+
+    def listed_spares(self):
+        if self.spare_listing is None:
+            raise Unreadable("no spare listing given (--spares)")
+        return self.spare_listing
+
+    def data_inputs(self, master):
+        """Input pins of a master that a spare's tie cell feeds."""
+        scan = self.scan
+        return [name for name, pin in master.pins.items() if pin.direction == "INPUT" and pin.use == "SIGNAL"
+                and name not in (scan["flop_clock"], scan["flop_scan_enable"], scan["flop_scan_in"])]
 
     @staticmethod
     def is_cell(master):
@@ -1393,6 +1663,310 @@ def rule_synchronizer_ends(check):
     return True, f"no chain ends on a synchronizer's first stage ({text})"
 
 
+# Spare cells
+
+SPARE_CELL = re.compile(r"^spare(tie)?_")
+SPARE_GATE = re.compile(r"^spare_(.+)_(\d+)$")
+SPARE_TIE = re.compile(r"^sparetie_(.+)_(\d+|d)$")
+
+
+def function(master):
+    return master.split("_")[0]
+
+
+class Spares:
+    """The groups that a level's plan expects beside the spare cells of its
+    DEF: groups by name with their kind (grid or a dense label), the cells
+    expected by name with their group and master, and the cells found."""
+
+    def __init__(self, check):
+        plan = check.plan
+        library = check.library
+        self.plan = plan
+        masters = [master for master, _ in plan.mix] + [plan.flop, plan.tie]
+        missing = [master for master in masters if master not in library.masters]
+        if missing:
+            raise Unreadable(f"no LEF macro for the plan's {listing(missing)}")
+        self.gates = [master for master, count in plan.mix for _ in range(count)]
+        inputs = sum(len(check.data_inputs(library.masters[master])) for master in self.gates)
+        self.gate_ties = -(-inputs // plan.fanout)
+
+        # Lattice over the core, centred, as the stage lays it
+        pitch_x, pitch_y = (round(value * check.units) for value in plan.grid)
+        self.columns = (check.core[2] - check.core[0]) // pitch_x
+        self.lattice_rows = (check.core[3] - check.core[1]) // pitch_y
+        points = [f"grid{row}{column}" for row in range(self.lattice_rows) for column in range(self.columns)]
+        repeated = sorted(name for name, count in Counter(points).items() if count > 1)
+        if repeated:
+            raise Unreadable(f"lattice of {self.columns} x {self.lattice_rows} points gives the group names "
+                             f"{listing(repeated)} twice")
+        strays = [name for name in plan.lattice_skip if name not in points]
+        if strays:
+            raise Unreadable(f"spare_lattice_skip names {listing(strays)}, not points of the "
+                             f"{self.columns} x {self.lattice_rows} lattice")
+        self.skipped = [name for name in points if name in plan.lattice_skip]
+        self.groups = {name: "grid" for name in points if name not in plan.lattice_skip}
+        for label, _, count in plan.dense:
+            for index in range(count):
+                name = f"{label}{index}"
+                if name in self.groups or name in self.skipped:
+                    raise Unreadable(f"the plan names group {name} twice")
+                self.groups[name] = label
+
+        self.expected = {}
+        for group, kind in self.groups.items():
+            for index, master in enumerate(self.gates):
+                self.expected[f"spare_{group}_{index}"] = (group, master)
+            for index in range(self.gate_ties):
+                self.expected[f"sparetie_{group}_{index}"] = (group, plan.tie)
+            if kind == "grid":
+                self.expected[f"spare_{group}_{len(self.gates)}"] = (group, plan.flop)
+                self.expected[f"sparetie_{group}_d"] = (group, plan.tie)
+
+        self.cells = sorted((component for component in check.design.components.values()
+                             if SPARE_CELL.match(component.name)), key=lambda component: component.name)
+        self.members = defaultdict(list)
+        for cell in self.cells:
+            found = SPARE_GATE.match(cell.name) or SPARE_TIE.match(cell.name)
+            self.members[found.group(1) if found else None].append(cell)
+        self.flops = [cell for cell in self.cells if cell.master == plan.flop and cell.name.startswith("spare_")]
+        self.ties = [cell for cell in self.cells if cell.name.startswith("sparetie_")]
+        self.gate_cells = [cell for cell in self.cells
+                           if cell.name.startswith("spare_") and cell.master != plan.flop]
+
+    def content(self, group):
+        return Counter(master for name, (owner, master) in self.expected.items() if owner == group)
+
+    def table(self):
+        """Spare cells by function and by kind of group, with totals."""
+        kinds = list(dict.fromkeys(self.groups.values()))
+        counts = defaultdict(Counter)
+        for group, cells in self.members.items():
+            kind = self.groups.get(group, "other")
+            for cell in cells:
+                counts[kind][cell.master] += 1
+        if "other" in counts:
+            kinds.append("other")
+        order = list(dict.fromkeys(self.gates + [self.plan.flop, self.plan.tie] +
+                                   sorted({cell.master for cell in self.cells})))
+        sizes = Counter(kind for group, kind in self.groups.items() if self.members.get(group))
+        heads = [f"{kind} x{sizes[kind]}" if kind != "other" else kind for kind in kinds] + ["total"]
+        width = max(len(function(master)) for master in order + ["function"])
+        lines = ["  ".join([f"{'function':<{width}}"] + [f"{head:>8}" for head in heads])]
+        for master in order:
+            values = [counts[kind][master] for kind in kinds]
+            lines.append("  ".join([f"{function(master):<{width}}"] + [f"{value:>8}" for value in
+                                                                        values + [sum(values)]]))
+        values = [sum(counts[kind].values()) for kind in kinds]
+        lines.append("  ".join([f"{'total':<{width}}"] + [f"{value:>8}" for value in values + [sum(values)]]))
+        present = sum(1 for group in self.groups if self.members.get(group))
+        lines.append(f"spares: {plural(len(self.gate_cells), 'gate')}, {plural(len(self.flops), 'flop')} and "
+                     f"{plural(len(self.ties), 'tie cell')} in {present} of {plural(len(self.groups), 'group')}")
+        return lines
+
+
+def rule_spare_groups(check):
+    spares = check.spares()
+    plan = spares.plan
+    missing = [group for group in spares.groups if not spares.members.get(group)]
+    differ = []
+    for group, kind in spares.groups.items():
+        cells = spares.members.get(group, [])
+        if not cells:
+            continue
+        want, have = spares.content(group), Counter(cell.master for cell in cells)
+        if kind == "grid" and have[plan.flop] != 1:
+            differ.append(f"{group} holds {plural(have[plan.flop], 'flop')}, not its one")
+        elif kind != "grid" and have[plan.flop]:
+            differ.append(f"{group} holds {plural(have[plan.flop], 'flop')}")
+        for master in dict.fromkeys(list(want) + list(have)):
+            if master == plan.flop or have[master] == want[master]:
+                continue
+            if want[master]:
+                differ.append(f"{group} holds {have[master]} of {want[master]} {function(master)}")
+            else:
+                differ.append(f"{group} holds {have[master]} {function(master)} outside the mix")
+        for cell in cells:
+            expected = spares.expected.get(cell.name)
+            if expected and expected[1] != cell.master and want[cell.master] == have[cell.master]:
+                differ.append(f"{cell.name} is {function(cell.master)}, not {function(expected[1])}")
+    unexpected = [cell.name for cell in spares.cells if cell.name not in spares.expected]
+    lattice = sum(kind == "grid" for kind in spares.groups.values())
+    dense = sum(count for _, _, count in plan.dense)
+    labels = f" ({', '.join(f'{label} {count}' for label, _, count in plan.dense)})" if dense else ""
+    skipped = f" less {len(spares.skipped)} skipped" if spares.skipped else ""
+    text = (f"{plural(len(spares.groups), 'group')}: {lattice} of the {spares.columns} x {spares.lattice_rows} "
+            f"lattice{skipped} and {dense} dense{labels}")
+    problems = []
+    if missing:
+        problems.append(f"missing {plural(len(missing), 'group')} {listing(missing)}")
+    if differ:
+        problems.append(f"contents differ: {listing(differ, 4)}")
+    if unexpected:
+        problems.append(f"{plural(len(unexpected), 'name')} outside the plan: {listing(unexpected)}")
+    if problems:
+        return False, f"{'; '.join(problems)}; {text}"
+    return True, (f"{text}; each holds {len(spares.gates)} gates and {plural(spares.gate_ties, 'tie cell')}, "
+                  f"and a lattice group also a flop with its own tie cell")
+
+
+def rule_spare_placement(check):
+    spares = check.spares()
+    plan = spares.plan
+    halo_x = config_number(check.config, "MACRO_ROWS_HALO_X")
+    halo_y = config_number(check.config, "MACRO_ROWS_HALO_Y")
+    if halo_x is None or halo_y is None:
+        return False, "MACRO_ROWS_HALO_X/Y is not set"
+    step_x, step_y = round(halo_x * check.units), round(halo_y * check.units)
+    partition = check.target.get("partition")
+
+    # Boxes to stay out of, each with its name, partitions first
+    blocked = [(f"partition {macro.name}", macro.box) for macro in check.macros if macro.master == partition]
+    blocked += [(f"the halo of {macro.name}", (macro.box[0] - step_x, macro.box[1] - step_y,
+                                               macro.box[2] + step_x, macro.box[3] + step_y))
+                for macro in check.macros]
+    absent = [name for name in plan.keep_out if name not in check.design.regions]
+    if absent:
+        return False, f"no region {listing(absent)} in the DEF, which spare_keep_out names"
+    blocked += [(f"region {name}", box) for name in plan.keep_out for box in check.design.regions[name]]
+    band = round(plan.port_band * check.units)
+    die = check.design.die
+    edges = {"west": (die[0], die[1], die[0] + band, die[3]), "east": (die[2] - band, die[1], die[2], die[3]),
+             "south": (die[0], die[1], die[2], die[1] + band), "north": (die[0], die[3] - band, die[2], die[3])}
+    blocked += [(f"the {edge} port band", edges[edge]) for edge in plan.port_edges]
+
+    bad = []
+    for cell in spares.cells:
+        if cell.status not in ("PLACED", "FIXED", "COVER"):
+            bad.append(f"{cell.name} unplaced")
+            continue
+        inside = next((name for name, box in blocked if area(overlap(cell.box, box))), None)
+        if inside:
+            bad.append(f"{cell.name} in {inside}")
+    regions = (f"region{'s' if len(plan.keep_out) > 1 else ''} {', '.join(plan.keep_out)}" if plan.keep_out
+               else "no keep-out region")
+    bands = f"{plan.port_band:g} um port band along {'/'.join(plan.port_edges)}" if plan.port_edges else "no port band"
+    text = (f"{plural(len(check.macros), 'macro')} with their {halo_x:g} x {halo_y:g} um halo, {regions} "
+            f"and the {bands}")
+    if bad:
+        return False, f"{plural(len(bad), 'spare cell')} not clear: {listing(bad)}; {text}"
+    return True, f"{len(spares.cells)} spare and tie cells clear of {text}"
+
+
+def rule_spare_dont_touch(check):
+    spares = check.spares()
+    listed = check.listed_spares()
+    bad, unlisted = [], []
+    for cell in spares.cells:
+        if cell.name not in listed:
+            unlisted.append(cell.name)
+            continue
+        flop = cell in spares.flops
+        if listed[cell.name][1] == flop:
+            bad.append(f"{cell.name} ({function(cell.master)}) {'with' if flop else 'without'} dont_touch")
+    if bad or unlisted:
+        found = [f"{listing(bad)}"] if bad else []
+        if unlisted:
+            found.append(f"{plural(len(unlisted), 'cell')} not listed ({listing(unlisted, 3)})")
+        return False, "; ".join(found)
+    return True, (f"{len(spares.cells) - len(spares.flops)} gates and tie cells with dont_touch, "
+                  f"{plural(len(spares.flops), 'flop')} without")
+
+
+def rule_spare_flops(check):
+    spares = check.spares()
+    plan = spares.plan
+    netlist = check.nets()
+    scan = check.scan
+    port = check.design.ports.get(plan.clock)
+    if port is None or port.net is None:
+        return False, f"no port {plan.clock} with a net"
+    if not spares.flops:
+        lattice = sum(kind == "grid" for kind in spares.groups.values())
+        return not lattice, f"no spare flops, {lattice} expected"
+    bad, direct = [], 0
+    for flop in spares.flops:
+        name = flop.name
+        clock = netlist.pin_net.get((name, scan["flop_clock"]))
+        source, inversions = netlist.trace_back(clock)
+        direct += clock == port.net
+        if source != plan.clock or inversions % 2:
+            origin = "/".join(source) if isinstance(source, tuple) else source or "no driver"
+            bad.append(f"{name} CLK on {clock} from {origin}" if clock else f"{name} CLK unconnected")
+        data, _ = netlist.driver(netlist.pin_net.get((name, scan["flop_data"])))
+        if data is None or data[0] not in check.design.components or \
+                check.design.components[data[0]].master != plan.tie:
+            bad.append(f"{name} with D untied")
+        chain, _ = netlist.driver(netlist.pin_net.get((name, scan["flop_scan_in"])))
+        if chain is None:
+            bad.append(f"{name} on no scan chain ({scan['flop_scan_in']} undriven)")
+    text = f"{plural(len(spares.flops), 'flop')}, {direct} on the {plan.clock} port's own net"
+    if bad:
+        return False, f"{listing(bad)}; {text}"
+    return True, f"{text}, each clocked from {plan.clock} with D tied and on a scan chain"
+
+
+def rule_spare_ties(check):
+    spares = check.spares()
+    plan = spares.plan
+    netlist = check.nets()
+    masters = check.library.masters
+    tie_nets, loads = set(), {}
+    for tie in spares.ties:
+        outputs = [pin for pin, item in masters[tie.master].pins.items() if item.direction == "OUTPUT"]
+        nets = {netlist.pin_net.get((tie.name, pin)) for pin in outputs} - {None}
+        tie_nets |= nets
+        loads[tie.name] = sum(len(check.design.nets[net]) - 1 for net in nets)
+    over = [f"{name} drives {count}" for name, count in loads.items() if count > plan.fanout]
+    idle = [name for name, count in loads.items() if count == 0]
+    untied, driving = [], []
+    for gate in spares.gate_cells:
+        master = masters[gate.master]
+        for pin in check.data_inputs(master):
+            if netlist.pin_net.get((gate.name, pin)) not in tie_nets:
+                untied.append(f"{gate.name}/{pin}")
+        for pin, item in master.pins.items():
+            net = netlist.pin_net.get((gate.name, pin))
+            if item.direction == "OUTPUT" and net is not None and len(check.design.nets[net]) > 1:
+                driving.append(f"{gate.name}/{pin}")
+    problems = []
+    if over:
+        problems.append(f"over the fanout of {plan.fanout}: {listing(over)}")
+    if idle:
+        problems.append(f"tie cells without loads: {listing(idle)}")
+    if untied:
+        problems.append(f"{plural(len(untied), 'gate input')} untied: {listing(untied)}")
+    if driving:
+        problems.append(f"{plural(len(driving), 'gate output')} in use: {listing(driving)}")
+    if not spares.ties:
+        problems.append("no tie cells")
+    if problems:
+        return False, "; ".join(problems)
+    counts = sorted(loads.values())
+    return True, (f"{len(spares.ties)} tie cells with {counts[0]} to {counts[-1]} loads (at most {plan.fanout}); "
+                  f"the inputs of {plural(len(spares.gate_cells), 'gate')} tied, their outputs open")
+
+
+def rule_spare_listing(check):
+    spares = check.spares()
+    listed = check.listed_spares()
+    placed = {cell.name: cell.master for cell in spares.cells}
+    only_placed = sorted(set(placed) - set(listed))
+    only_listed = sorted(set(listed) - set(placed))
+    masters = [f"{name} ({function(listed[name][0])} listed, {function(master)} placed)"
+               for name, master in placed.items() if name in listed and listed[name][0] != master]
+    problems = []
+    if only_placed:
+        problems.append(f"in the DEF only: {listing(only_placed)}")
+    if only_listed:
+        problems.append(f"in the listing only: {listing(only_listed)}")
+    if masters:
+        problems.append(f"masters differ: {listing(masters)}")
+    if problems:
+        return False, "; ".join(problems)
+    return True, f"the listing and the DEF hold the same {len(placed)} spare and tie cells"
+
+
 RULES = {name[5:]: function for name, function in globals().items() if name.startswith("rule_")}
 
 
@@ -1407,6 +1981,8 @@ def parse_arguments():
                         help="LEF to read, repeatable; replaces the platform LEFs and ADDITIONAL_LEFS")
     parser.add_argument("--platform", default=str(DEFAULT_PLATFORM), help="platform folder (PLATFORM_DIR)")
     parser.add_argument("--rules", default=str(DEFAULT_RULES), help="targets file")
+    parser.add_argument("--spare-plan", help="the level's spare plan (flow/LEVEL/spares.tcl)")
+    parser.add_argument("--spares", help="listing of the spare cells (spares.tsv beside the DEF)")
     parser.add_argument("--not-applicable", action="append", default=[], metavar="RULE=REASON",
                         help="take RULE out, giving the reason; repeatable")
     return parser.parse_args()
@@ -1432,9 +2008,25 @@ def main():
                 raise Unreadable(f"--not-applicable {item}: give a rule of {arguments.level} and a reason")
             waived[name] = reason.strip()
 
+        # The level's spare plan, whose $::env values come from its config.mk
+        expects_spares = rules[arguments.level].get("spares", True)
+        plan = spare_listing = None
+        if arguments.spare_plan:
+            if not expects_spares:
+                raise Unreadable(f"--spare-plan {arguments.spare_plan}: the targets expect no spares "
+                                 f"at {arguments.level}")
+            progress(f"reading {arguments.spare_plan}")
+            plan = SparePlan(arguments.spare_plan)
+        if arguments.spares:
+            progress(f"reading {arguments.spares}")
+            spare_listing = read_listing(arguments.spares)
+
         progress(f"reading {arguments.config}")
         platform = Path(arguments.platform)
-        config = read_config(Path(arguments.config).resolve(), platform.resolve())
+        config = read_config(Path(arguments.config).resolve(), platform.resolve(),
+                             plan.environment() if plan else ())
+        if plan:
+            plan.resolve(config, arguments.config)
         if config.get("DESIGN_NAME") != arguments.level:
             raise Unreadable(f"{arguments.config}: DESIGN_NAME is {config.get('DESIGN_NAME')}")
         lefs = arguments.lef
@@ -1456,25 +2048,41 @@ def main():
         if design.name != arguments.level:
             raise Unreadable(f"{arguments.def_file}: DESIGN is {design.name}")
         progress(f"{len(design.components)} components, {len(design.ports)} pins, {len(design.nets)} nets")
-        check = Check(arguments.level, design, library, config, rules)
+        check = Check(arguments.level, design, library, config, rules, plan, spare_listing)
     except (Unreadable, OSError, tomllib.TOMLDecodeError, KeyError, IndexError, ValueError) as error:
         verdict("FAIL", "input", f"cannot read: {error}")
         print(f"floorplan check {arguments.level}: 0 passed, 1 failed")
         return 1
 
-    verdict("PASS", "input", f"{arguments.def_file}, {arguments.config}, {len(lefs)} LEFs")
+    inputs = [arguments.def_file, arguments.config, f"{len(lefs)} LEFs"]
+    inputs += [f"spare plan {arguments.spare_plan}"] if plan else []
+    inputs += [f"{len(spare_listing)} listed spares"] if spare_listing is not None else []
+    verdict("PASS", "input", ", ".join(inputs))
     for name in names:
         if name in waived:
             verdict("N/A", name, waived[name])
             skipped += 1
             continue
+        if name.startswith("spare_") and not expects_spares:
+            verdict("N/A", name, f"the targets expect no spares at {arguments.level}")
+            skipped += 1
+            continue
         try:
             ok, detail = RULES[name](check)
+        except Unreadable as error:
+            ok, detail = False, f"cannot judge: {error}"
         except Exception as error:
             ok, detail = False, f"cannot judge: {error!r}"
         verdict("PASS" if ok else "FAIL", name, detail)
         passed += ok
         failed += not ok
+
+    # Spares by function and group
+    if plan and expects_spares:
+        try:
+            print("\n".join(check.spares().table()))
+        except Unreadable as error:
+            print(f"spares: no table ({error})")
     print(f"floorplan check {arguments.level}: {passed} passed, {failed} failed, {skipped} not applicable")
     return 1 if failed else 0
 

@@ -9,6 +9,8 @@ from pathlib import Path
 
 import pytest
 
+import spare_cases
+
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "check_floorplan.py"
 CASES = ROOT / "tests" / "cases" / "floorplan"
@@ -31,6 +33,12 @@ TOP_BAD_RULES = {"partition_orientation", "partition_facing", "partition_channel
                  "scan_clocks", "refclk_chain", "synchronizer_ends"}
 
 
+# Every case gets its level's spare groups from spare_cases.py, with the
+# faults that a test asks for
+SPARE_RULES = {"spare_groups", "spare_placement", "spare_dont_touch", "spare_flops", "spare_ties",
+               "spare_listing"}
+
+
 # The minimal top cases keep the earlier port list of 21 chains with the
 # refclk chain last, so they are judged against targets changed to match
 TOP_CASE_TARGETS = {"scan_chains = 28": "scan_chains = 21", "refclk_chain = 27": "refclk_chain = 20"}
@@ -46,9 +54,16 @@ def top_case_rules():
     return path
 
 
-def run(def_file, *extra, level="cu_simd"):
+def run(def_file, *extra, level="cu_simd", spares=None, plan=None):
+    """Run the check on a case; spares holds the faults for spare_cases.py,
+    or is None for a case without spare cells, plan or listing."""
     config, lefs = LEVELS[level]
-    command = [sys.executable, str(SCRIPT), "--level", level, "--def", str(def_file), "--config", str(config)]
+    command = [sys.executable, str(SCRIPT), "--level", level, "--config", str(config)]
+    if spares is not None:
+        def_file, listing = spare_cases.write_case(level, tempfile.mkdtemp(), base=def_file, **spares)
+        plan = plan or spare_cases.LEVELS[level]["plan"]
+        command += ["--spare-plan", str(plan), "--spares", str(listing)]
+    command += ["--def", str(def_file)]
     if level == "tattler_cu":
         command += ["--rules", str(top_case_rules())]
     for lef in TECH_LEFS + lefs:
@@ -66,16 +81,38 @@ def failures(verdicts):
     return {name for name, (word, _) in verdicts.items() if word == "FAIL"}
 
 
+def checker():
+    spec = importlib.util.spec_from_file_location("check_floorplan", SCRIPT)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def plan_copy(folder, level="cu_simd", edit=None):
+    """The level's case plan and the mix beside it, with an edit of the plan."""
+    plan = spare_cases.LEVELS[level]["plan"]
+    text = plan.read_text()
+    if edit:
+        assert edit[0] in text, f"plan has no '{edit[0]}'"
+        text = text.replace(edit[0], edit[1], 1)
+    (folder / "spare_mix.tcl").write_text((CASES / "spare_mix.tcl").read_text())
+    (folder / plan.name).write_text(text)
+    return folder / plan.name
+
+
 def test_good_case_passes():
-    result, verdicts = run(CASES / "good.def")
+    result, verdicts = run(CASES / "good.def", spares={})
     assert result.returncode == 0, result.stdout + result.stderr
     assert failures(verdicts) == set()
-    assert verdicts["scan_chains"][1].startswith("4 chains of 2, 2, 2, 2")
+    assert SPARE_RULES <= set(verdicts)
+    assert verdicts["scan_chains"][1].startswith("4 chains of 6, 2, 2, 2")
     assert "52.0%" in verdicts["utilization"][1]
+    assert "4 of the 2 x 2 lattice and 1 dense" in verdicts["spare_groups"][1]
+    assert "spares: 15 gates, 4 flops and 14 tie cells in 5 of 5 groups" in result.stdout
 
 
 def test_bad_case_fails_its_rules():
-    result, verdicts = run(CASES / "bad.def")
+    result, verdicts = run(CASES / "bad.def", spares={})
     assert result.returncode == 1
     assert failures(verdicts) == BAD_RULES
     assert "bank 1" in verdicts["bank_facing"][1]
@@ -85,14 +122,16 @@ def test_bad_case_fails_its_rules():
 
 
 def test_top_good_case_passes():
-    result, verdicts = run(CASES / "top_good.def", level="tattler_cu")
+    result, verdicts = run(CASES / "top_good.def", level="tattler_cu", spares={})
     assert result.returncode == 0, result.stdout + result.stderr
     assert failures(verdicts) == set()
     assert "chain 20 holds the 4 refclk flops" in verdicts["refclk_chain"][1]
+    assert "2 of the 3 x 2 lattice less 4 skipped" in verdicts["spare_groups"][1]
+    assert "region refclk_logic" in verdicts["spare_placement"][1]
 
 
 def test_top_bad_case_fails_its_rules():
-    result, verdicts = run(CASES / "top_bad.def", level="tattler_cu")
+    result, verdicts = run(CASES / "top_bad.def", level="tattler_cu", spares={})
     assert result.returncode == 1
     assert failures(verdicts) == TOP_BAD_RULES
     assert "u_simd2 is N" in verdicts["partition_orientation"][1]
@@ -104,7 +143,7 @@ def test_top_bad_case_fails_its_rules():
 
 def test_not_applicable_rule_is_printed():
     reason = "the chains are stitched after global placement"
-    result, verdicts = run(CASES / "bad.def", "--not-applicable", f"scan_chains={reason}")
+    result, verdicts = run(CASES / "bad.def", "--not-applicable", f"scan_chains={reason}", spares={})
     assert result.returncode == 1
     assert verdicts["scan_chains"] == ("N/A", reason)
     assert failures(verdicts) == BAD_RULES - {"scan_chains"}
@@ -112,7 +151,7 @@ def test_not_applicable_rule_is_printed():
 
 @pytest.mark.parametrize("option", ["tap_distance=not a rule of this check", "scan_chains"])
 def test_not_applicable_needs_rule_and_reason(option):
-    result, verdicts = run(CASES / "good.def", "--not-applicable", option)
+    result, verdicts = run(CASES / "good.def", "--not-applicable", option, spares={})
     assert result.returncode == 1
     assert verdicts["input"][0] == "FAIL"
 
@@ -127,7 +166,7 @@ def test_unreadable_def_fails(tmp_path, edit):
     assert edit[0] in text
     broken = tmp_path / "broken.def"
     broken.write_text(text.replace(edit[0], edit[1], 1))
-    result, verdicts = run(broken)
+    result, verdicts = run(broken, spares={})
     assert result.returncode == 1
     assert verdicts["input"][0] == "FAIL"
     assert "broken.def:" in verdicts["input"][1]
@@ -139,10 +178,133 @@ def test_missing_def_fails(tmp_path):
     assert verdicts["input"][0] == "FAIL"
 
 
+# Faults of the spare cases, each with the rules that it fails and a part
+# of the first rule's verdict
+SPARE_FAULTS = {
+    "missing group": ("cu_simd", {"drop": ["grid01"]},
+                      {"spare_groups": "missing 1 group grid01"}),
+    "macro halo": ("cu_simd", {"moves": {"spare_grid00_0": (19000, 25650)}},
+                   {"spare_placement": "spare_grid00_0 in the halo of u_bank2.u_half0.u_macro"}),
+    "partition": ("tattler_cu", {"moves": {"spare_store0_0": (15000, 30000)}},
+                  {"spare_placement": "spare_store0_0 in partition u_simd1"}),
+    "keep-out region": ("tattler_cu", {"moves": {"sparetie_grid01_1": (15000, 65000)}},
+                        {"spare_placement": "sparetie_grid01_1 in region refclk_logic"}),
+    "port band": ("cu_simd", {"moves": {"sparetie_coll0_0": (60000, 40050)}},
+                  {"spare_placement": "sparetie_coll0_0 in the east port band"}),
+    "gate without dont_touch": ("cu_simd", {"dont_touch": {"spare_grid10_2": 0}},
+                                {"spare_dont_touch": "spare_grid10_2 (NAND2x1) without dont_touch"}),
+    "flop with dont_touch": ("cu_simd", {"dont_touch": {"spare_grid00_3": 1}},
+                             {"spare_dont_touch": "spare_grid00_3 (SDFHx1) with dont_touch"}),
+    "gated clock": ("cu_simd", {"clocks": {"spare_grid11_3": "gated_clock"}},
+                    {"spare_flops": "spare_grid11_3 CLK on gated_clock from u_clock_gate.u_icg/GCLK"}),
+    "unlisted cell": ("tattler_cu", {"unlisted": ["spare_grid11_1"]},
+                      {"spare_listing": "in the DEF only: spare_grid11_1", "spare_dont_touch": "not listed"}),
+    "gate missing": ("cu_simd", {"remove": ["spare_coll0_2"]},
+                     {"spare_groups": "coll0 holds 0 of 1 NAND2x1",
+                      "spare_ties": "tie cells without loads: sparetie_coll0_1"}),
+    "skipped point used": ("tattler_cu", {"extra": {"spare_grid00_0": ("INVx1_ASAP7_75t_R", (45000, 65070))}},
+                           {"spare_groups": "outside the plan: spare_grid00_0",
+                            "spare_ties": "spare_grid00_0/A"}),
+    "flop in a dense group": ("cu_simd", {"extra": {"spare_coll0_3": ("SDFHx1_ASAP7_75t_R", (53000, 40320))}},
+                              {"spare_groups": "coll0 holds 1 flop", "spare_flops": "spare_coll0_3 CLK unconnected",
+                               "scan_coverage": "", "scan_enable": ""}),
+}
+
+
+@pytest.mark.parametrize("fault", SPARE_FAULTS)
+def test_spare_fault_fails(fault):
+    level, faults, expected = SPARE_FAULTS[fault]
+    base = CASES / ("good.def" if level == "cu_simd" else "top_good.def")
+    result, verdicts = run(base, level=level, spares=faults)
+    assert result.returncode == 1
+    assert failures(verdicts) == set(expected), result.stdout
+    for rule, text in expected.items():
+        assert text in verdicts[rule][1], verdicts[rule][1]
+
+
+def test_tie_fanout_limit(tmp_path):
+    plan = plan_copy(tmp_path, edit=("set spare_tie_fanout 3", "set spare_tie_fanout 2"))
+    result, verdicts = run(CASES / "good.def", spares={}, plan=plan)
+    assert failures(verdicts) == {"spare_ties"}
+    assert "over the fanout of 2: sparetie_coll0_0 drives 3" in verdicts["spare_ties"][1]
+
+
+def test_missing_spare_plan_fails():
+    result, verdicts = run(CASES / "good.def")
+    assert result.returncode == 1
+    assert failures(verdicts) == SPARE_RULES
+    assert "no spare plan given" in verdicts["spare_groups"][1]
+
+
+def test_missing_listing_fails(tmp_path):
+    plan = spare_cases.LEVELS["cu_simd"]["plan"]
+    def_file, _ = spare_cases.write_case("cu_simd", tmp_path)
+    result, verdicts = run(def_file, "--spare-plan", str(plan))
+    assert failures(verdicts) == {"spare_dont_touch", "spare_listing"}
+    assert "no spare listing given" in verdicts["spare_listing"][1]
+
+
+def test_level_without_spares(tmp_path):
+    rules = tmp_path / "floorplan_rules.toml"
+    text = (ROOT / "scripts" / "floorplan_rules.toml").read_text()
+    assert text.count("spares = true") == 2
+    rules.write_text(text.replace("spares = true", "spares = false", 1))
+    result, verdicts = run(CASES / "good.def", "--rules", str(rules))
+    assert result.returncode == 0, result.stdout
+    assert {name for name, (word, _) in verdicts.items() if word == "N/A"} == SPARE_RULES
+    result, verdicts = run(CASES / "good.def", "--rules", str(rules), spares={})
+    assert result.returncode == 1
+    assert "the targets expect no spares" in verdicts["input"][1]
+
+
+@pytest.mark.parametrize("edit, message", [
+    (("set spare_port_band 5.4", "set spare_port_band $band"), "spares.tcl:11: cannot read the value"),
+    (("set spare_port_band 5.4", "set spare_port_band $::env(SPARE_BAND)"),
+     "spares.tcl:11: $::env(SPARE_BAND) of spare_port_band is not set in"),
+    (("set spare_grid {29.0 46.0}", "set spare_grid {29.0}"), "spares.tcl:4: spare_grid takes 2 values, not 1"),
+    (("set spare_keep_out {}", "set spare_keep_outs {}"), "spares.tcl:9: spare_keep_outs is not a setting"),
+    (("set spare_clock sclk", 'set spare_clock "sclk"'), "spares.tcl:7: quoted words are not read"),
+    (("source [file join [file dirname [info script]] spare_mix.tcl]", "source spare_mix.tcl"),
+     "spares.tcl:3: cannot read 'source spare_mix.tcl'"),
+    (("set spare_dense {coll {^u_collector} 1}", "set spare_dense {coll ^u_collector\\. 1}"),
+     "spares.tcl:5: list item ^u_collector\\. needs braces"),
+    (("set spare_flop SDFHx1_ASAP7_75t_R\n", ""), "sets no spare_flop"),
+])
+def test_unreadable_spare_plan_fails(tmp_path, edit, message):
+    plan = plan_copy(tmp_path, edit=edit)
+    result, verdicts = run(CASES / "good.def", spares={}, plan=plan)
+    assert result.returncode == 1
+    assert verdicts["input"][0] == "FAIL"
+    assert message in verdicts["input"][1], verdicts["input"][1]
+
+
+def test_unreadable_listing_fails(tmp_path):
+    def_file, listing = spare_cases.write_case("cu_simd", tmp_path)
+    lines = listing.read_text().splitlines()
+    lines[3] = lines[3].rsplit("\t", 2)[0] + "\tyes\tFIRM"
+    listing.write_text("\n".join(lines) + "\n")
+    result, verdicts = run(def_file, "--spare-plan", str(spare_cases.LEVELS["cu_simd"]["plan"]),
+                           "--spares", str(listing))
+    assert result.returncode == 1
+    assert "spares.tsv:4: cannot read" in verdicts["input"][1]
+
+
+def test_level_spare_plans_are_read():
+    module = checker()
+    platform = ROOT / "build" / "platform" / "asap7"
+    for level in ("cu_simd", "tattler_cu"):
+        config_path = ROOT / "flow" / level / "config.mk"
+        plan = module.SparePlan(ROOT / "flow" / level / "spares.tcl")
+        config = module.read_config(config_path, platform, plan.environment())
+        plan.resolve(config, config_path)
+        assert [path.name for path in plan.files] == ["spares.tcl", "spare_mix.tcl"]
+        assert plan.clock == "sclk" and plan.flop.startswith("SDFH") and plan.tie.startswith("TIELO")
+        assert plan.mix and plan.dense and plan.fanout >= 1
+    assert plan.port_band == float(config["PORT_BAND"])
+
+
 def test_level_configs_are_read():
-    spec = importlib.util.spec_from_file_location("check_floorplan", SCRIPT)
-    module = importlib.util.module_from_spec(spec)
-    spec.loader.exec_module(module)
+    module = checker()
     platform = ROOT / "build" / "platform" / "asap7"
     partition = module.read_config(ROOT / "flow" / "cu_simd" / "config.mk", platform)
     top = module.read_config(ROOT / "flow" / "tattler_cu" / "config.mk", platform)

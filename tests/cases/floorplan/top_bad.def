@@ -9,6 +9,9 @@ ROW ROW_0 asap7sc7p5t 31104 59400 N DO 1441 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 31104 59670 FS DO 1441 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 31104 59940 N DO 1441 BY 1 STEP 54 0 ;
 ROW ROW_3 asap7sc7p5t 31104 60210 FS DO 1441 BY 1 STEP 54 0 ;
+REGIONS 1 ;
+    - refclk_logic ( 0 60000 ) ( 21600 70800 ) + TYPE FENCE ;
+END REGIONS
 COMPONENTS 19 ;
     - u_simd0 cu_simd + FIXED ( 0 73000 ) N ;
     - u_simd1 cu_simd + FIXED ( 0 0 ) N ;
