@@ -62,8 +62,8 @@ endef
 # each stamp holds their digests and is rewritten only when these differ.
 # A level's level.mk sets NAME_RTL, NAME_SDC, NAME_MACROS, NAME_VT,
 # NAME_EFFORT and NAME_CLOCKS, optionally NAME_BLACKBOXES, NAME_EXTRA_LIBS,
-# NAME_EXTRA_LEFS, NAME_SYNTH_SCRIPT and NAME_EARLY, and then calls
-# LEVEL_RULES with NAME.
+# NAME_EXTRA_LEFS, NAME_SYNTH_SCRIPT, NAME_DONT_USE_FILE and NAME_EARLY, and
+# then calls LEVEL_RULES with NAME.
 define LEVEL_RULES
 $(1)_DIR := $(REAL_BUILD)/$(1)
 $(1)_RESULTS := $(REAL_BUILD)/$(1)/orfs/results/asap7/$(1)/base
@@ -87,7 +87,13 @@ $(1)-synth: $$($(1)_DIR)/synth/$(1).v
 
 $$($(1)_DIR)/synth.stamp: $(PLATFORM_DIR)/MANIFEST FORCE
 	$(STAMP) $$@ $$($(1)_RTL) $$($(1)_SDC) $(SYNTHESIS_INPUTS) $$(call synthesis_script,$(1)) $(PLATFORM_DIR)/MANIFEST \
-		$$($(1)_EXTRA_LIBS) $$($(1)_EXTRA_LEFS) $$($(1)_SETTINGS) --setting "EFFORT=$$($(1)_EFFORT)" --setting "TOOLS=$$(TOOL_VERSIONS)"
+		$$($(1)_EXTRA_LIBS) $$($(1)_EXTRA_LEFS) $$($(1)_DONT_USE_FILE) $$($(1)_SETTINGS) --setting "EFFORT=$$($(1)_EFFORT)" \
+		--setting "TOOLS=$$(TOOL_VERSIONS)"
+
+# A level's own don't-use list, a file of masters, is added for its synthesis alone
+ifneq ($$($(1)_DONT_USE_FILE),)
+$$($(1)_DIR)/synth/$(1).v: private SYNTH_DONT_USE += $$(strip $$(file <$$($(1)_DONT_USE_FILE)))
+endif
 
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/synth.stamp
 	$$(call run_synthesis,$(1),$$($(1)_DIR)/synth)

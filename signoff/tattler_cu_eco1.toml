@@ -9,11 +9,11 @@ synth = "build/tattler_cu_eco1/synth/tattler_cu_eco1.v"
 def = "build/tattler_cu_eco1/final/tattler_cu_eco1.def"
 gds = "build/tattler_cu_eco1/final/tattler_cu_eco1.gds"
 
-# The ECO edits the released routed top and moves none of its cells
+# The ECO rewires spare cells of the routed top and changes metal only
 [frozen]
 start = "build/tattler_cu/final/tattler_cu.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "a functional ECO on the routed top of the first release: new cells go into free sites and only the changed nets are routed again"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "a metal-only ECO on the routed top of release 1.2, whose patch takes spare gates of the base layers off their tie cells. No cell is added, moved or resized, the fill stays, and only the changed nets and the neighbours that the router moves are routed again."
 
 # The first op into a sleeping CU completes two cycles sooner than in the
 # first release, at the same throughput
