@@ -9,9 +9,9 @@ interface*. These notes give what you need to connect, constrain and check
 the block in the chip.
 
 Figures name the run that produced them, and the run records describe each
-run. Layout figures of the top come from run R10, whose layout is the one
-described here. Figures that rest on the typical-only SRAM views are marked
-as estimates.
+run. Layout figures of both levels come from run R15, which laid out the
+partition and the top of release 1.2 with their spare cells. Figures that
+rest on the typical-only SRAM views are marked as estimates.
 
 Pins
 ----
@@ -29,17 +29,17 @@ pins lie in the channel between the two west partitions, beside the
      - Ports
      - Pins
      - Layers
-     - Span (R10)
+     - Span of pin centres (R15)
    * - North
      - ``sclk``, ``srst_n``, ``disp_*``, ``cmp_*``
      - 120
      - M3, M5, M7
-     - x = 97.7 to 180.2 um
+     - x = 96.3 to 180.0 um
    * - South
      - ``ld_*``, ``st_*``
      - 1,079
      - M3, M5, M7
-     - x = 115.5 to 180.6 um
+     - x = 115.2 to 178.4 um
    * - West
      - ``refclk``, ``refrst_n``, ``pm_*``, ``scan_*``
      - 92
@@ -61,16 +61,16 @@ span, and the place of every pin is given in the LEF of the hand-off views.
      - Track pitch
      - Pin pitch
      - Pin size
-     - North pins (R10)
-     - South pins (R10)
-     - West pins (R10)
+     - North pins (R15)
+     - South pins (R15)
+     - West pins (R15)
    * - M3
      - vertical
      - 36 nm
      - 72 nm
      - 18 x 37 nm
-     - 59
-     - 513
+     - 70
+     - 510
      -
    * - M4
      - horizontal
@@ -79,14 +79,14 @@ span, and the place of every pin is given in the LEF of the hand-off views.
      - 84 x 24 nm
      -
      -
-     - 58
+     - 57
    * - M5
      - vertical
      - 48 nm
      - 96 nm
      - 24 x 84 nm
-     - 35
-     - 354
+     - 31
+     - 362
      -
    * - M6
      - horizontal
@@ -95,18 +95,18 @@ span, and the place of every pin is given in the LEF of the hand-off views.
      - 69 x 32 nm
      -
      -
-     - 34
+     - 35
    * - M7
      - vertical
      - 64 nm
      - 128 nm
      - 32 x 69 nm
-     - 26
-     - 212
+     - 19
+     - 207
      -
 
 The M7 power straps run at a pitch of 5.4 um and take some of the M7 pin
-slots (R10). Inside the block, signals route on M2 to M7, and M8 and
+slots (R15). Inside the block, signals route on M2 to M7, and M8 and
 M9 carry its power grid.
 
 Clocks
@@ -139,7 +139,7 @@ delay from the clock pin to the level's own registers, averaged over the
 registers (SRAM macros and the partitions' registers are not counted at the
 top). Clock skew is the figure that sign-off reports for the level's tree,
 and port skew is the largest distance of a register on a port path from the
-mean.
+mean at any of the three corners.
 
 .. list-table::
    :header-rows: 1
@@ -153,33 +153,33 @@ mean.
      - Slew at TT
      - Run
    * - ``tattler_cu``, ``sclk``
-     - 338.7 ps
-     - 253.9 ps
-     - 206.9 ps
-     - 32.2 ps
-     - 21.1 ps
-     - 25.3 ps
-     - R10
+     - 341.8 ps
+     - 255.0 ps
+     - 206.0 ps
+     - 31.3 ps
+     - 24.0 ps
+     - 30.0 ps
+     - R15
    * - ``tattler_cu``, ``refclk``
-     - 52.5 ps
-     - 37.0 ps
-     - 28.9 ps
+     - 50.3 ps
+     - 35.3 ps
+     - 27.4 ps
      -
-     - 0.9 ps
+     - 0.6 ps
      -
-     - R10
+     - R15
    * - ``cu_simd``, ``sclk`` from its own clock pin
-     - 293.6 ps
-     - 212.3 ps
-     - 167.8 ps
-     - 9.6 ps
-     - 4.1 ps
-     - 32.0 ps
-     - R05
+     - 282.9 ps
+     - 203.7 ps
+     - 160.4 ps
+     - 14.8 ps
+     - 5.7 ps
+     - 23.9 ps
+     - R15
 
 Each partition's registers are clocked through the top's tree and then their
-own. Flat timing across both levels meets setup by 53.4 ps and hold by
-12.8 ps (own check, R10).
+own. Flat timing across both levels meets setup by 50.6 ps and hold by
+12.9 ps (own check, R15).
 
 Port budgets
 ------------
@@ -361,15 +361,15 @@ chain mixes the two clocks.
    * - ``4s`` to ``4s+3``
      - Partition ``u_simd<s>``
      - ``sclk``
-     - 670 or 671 (R10)
+     - 672 (R15)
    * - 16 to 26
      - The top's own ``sclk`` registers
      - ``sclk``
-     - 630 or 631 (R10)
+     - 631 or 632 (R15)
    * - 27
      - The top's ``refclk`` registers
      - ``refclk``
-     - 35 (R10)
+     - 35 (R15)
 
 One full load shifts as many cycles as the longest chain has flops, at the
 10 ns shift period.
@@ -379,17 +379,303 @@ One full load shifts as many cycles as the longest chain has flops, at the
 
    * - Figure
      - R08, 21 chains
-     - R10, 28 chains
+     - R15, 28 chains
    * - Longest chain
      - 1,735 flops
-     - 671 flops (a partition chain)
+     - 672 flops (a partition chain)
    * - Shift time of one load at 100 MHz
      - 17.35 us
-     - 6.71 us
+     - 6.72 us
 
 In R08 the top's ``sclk`` registers formed four chains (16 to 19) of 1,734 or
 1,735 flops, and the ``refclk`` chain was chain 20. The project's scan shift
 check traces every chain in the final netlists and prints its length.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a fix of a few
+gates can be made in metal alone. The spares stand in groups of mixed gates,
+each group with its own tie cells. The groups on a lattice over the core
+also hold one spare scan flop, and extra groups of gates stand over the
+units that hold most control logic. The partition has 6 lattice groups and
+4 extra ones, the top 14 and 7. Every group of the top lies in the spine or
+in a channel between two partitions, outside the ``refclk`` region.
+
+Each group holds two inverters and one gate of every other function that
+the table below gives for its level, and a lattice group adds the flop.
+ECO 1, the wake-latency change of the ECO'd top ``tattler_cu_eco1``, is made
+in metal on the top's spares. It takes four OR2 of the top and no spare of
+the partition, so the partition keeps all its spares and the top keeps
+those of the last column.
+
+.. list-table:: Spares of each level (R15) and what ECO 1 leaves
+   :header-rows: 1
+
+   * - Function
+     - Master
+     - ``cu_simd``, each copy
+     - ``tattler_cu``
+     - ``tattler_cu`` after ECO 1
+   * - Inverter
+     - ``INVx1``
+     - 20
+     - 42
+     - 42
+   * - Buffer
+     - ``BUFx2``
+     - 10
+     - 21
+     - 21
+   * - NAND2, NOR2, AND2
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2``
+     - 10 each
+     - 21 each
+     - 21 each
+   * - OR2
+     - ``OR2x2``
+     - 10
+     - 21
+     - 17
+   * - AOI21, OAI21, AOI22, OAI22
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - 10 each
+     - 21 each
+     - 21 each
+   * - XOR2
+     - ``XOR2x2``
+     - 10
+     - 21
+     - 21
+   * - AO32, AO21
+     - ``AO32x1``, ``AO21x1``
+     - 10 each
+     - 21 each
+     - 21 each
+   * - AO221
+     - ``AO221x1``
+     - 10
+     -
+     -
+   * - OA332, OA211, OA331, AND5
+     - ``OA332x1``, ``OA211x2``, ``OA331x1``, ``AND5x1``
+     -
+     - 21 each
+     - 21 each
+   * - Scan flop
+     - ``SDFHx1``
+     - 6
+     - 14
+     - 14
+   * - Spares in all
+     -
+     - 156
+     - 392
+     - 388
+   * - Tie cells
+     - ``TIELOx1``
+     - 46
+     - 119
+     - 119
+
+You find a spare by its name, not by its place. A spare is named
+``spare_<group>_<n>``, where *n* counts the group's gates in the order of
+the table and the flop comes last (``spare_grid00_15`` in the partition,
+``spare_grid22_18`` at the top). The OR2 of every group is
+``spare_<group>_6``. Tie cells are named ``sparetie_<group>_<k>``, and the
+one on a flop's D is ``sparetie_<group>_d``.
+
+Every gate input is tied low through a tie cell of its group, and the gate
+outputs are left open. The gates and tie cells carry ``dont_touch``, so that
+repair leaves them alone, and an ECO must lift it on the spares that it
+rewires. The flops carry no ``dont_touch``, because the clock tree builds
+them as ordinary sinks. They are clocked by ``sclk`` from the level's
+ungated branch, take D from a tie cell and SE from ``scan_en``, and sit on
+the scan chains, so the chain lengths above include them. An ECO rewires
+only a flop's D and QN, which leaves the clock tree as it is. Every spare
+and tie cell was fixed in place after global placement, so the later stages
+of the layout went around them.
+
+The places below are the lower-left corner of each group in the final DEF,
+in the level's own coordinates.
+
+.. list-table:: Spare groups of ``cu_simd`` (R15)
+   :header-rows: 1
+
+   * - Group
+     - Kind
+     - x (um)
+     - y (um)
+   * - ``grid00``
+     - lattice, with flop
+     - 23.112
+     - 21.060
+   * - ``grid01``
+     - lattice, with flop
+     - 67.122
+     - 21.060
+   * - ``grid10``
+     - lattice, with flop
+     - 23.112
+     - 58.050
+   * - ``grid11``
+     - lattice, with flop
+     - 67.122
+     - 58.050
+   * - ``grid20``
+     - lattice, with flop
+     - 23.112
+     - 95.040
+   * - ``grid21``
+     - lattice, with flop
+     - 67.122
+     - 95.040
+   * - ``seq0``
+     - over the sequencer
+     - 68.202
+     - 64.800
+   * - ``seq1``
+     - over the sequencer
+     - 68.202
+     - 94.500
+   * - ``coll0``
+     - over the operand collectors
+     - 52.164
+     - 54.810
+   * - ``coll1``
+     - over the operand collectors
+     - 52.164
+     - 62.100
+
+The west channel of the top lies between ``u_simd0`` and ``u_simd1``, the
+east channel between ``u_simd2`` and ``u_simd3``.
+
+.. list-table:: Spare groups of ``tattler_cu`` (R15)
+   :header-rows: 1
+
+   * - Group
+     - Kind
+     - Lies in
+     - x (um)
+     - y (um)
+   * - ``grid02``
+     - lattice, with flop
+     - spine
+     - 130.788
+     - 25.920
+   * - ``grid03``
+     - lattice, with flop
+     - spine
+     - 141.372
+     - 25.920
+   * - ``grid12``
+     - lattice, with flop
+     - spine
+     - 114.102
+     - 73.980
+   * - ``grid13``
+     - lattice, with flop
+     - spine
+     - 158.058
+     - 73.980
+   * - ``grid20``
+     - lattice, with flop
+     - west channel
+     - 26.082
+     - 121.770
+   * - ``grid21``
+     - lattice, with flop
+     - west channel
+     - 70.092
+     - 121.770
+   * - ``grid22``
+     - lattice, with flop
+     - spine
+     - 114.102
+     - 121.770
+   * - ``grid23``
+     - lattice, with flop
+     - spine
+     - 158.058
+     - 121.770
+   * - ``grid24``
+     - lattice, with flop
+     - east channel
+     - 202.068
+     - 121.770
+   * - ``grid25``
+     - lattice, with flop
+     - east channel
+     - 244.728
+     - 121.770
+   * - ``grid32``
+     - lattice, with flop
+     - spine
+     - 114.102
+     - 169.830
+   * - ``grid33``
+     - lattice, with flop
+     - spine
+     - 158.058
+     - 169.830
+   * - ``grid42``
+     - lattice, with flop
+     - spine
+     - 114.264
+     - 217.890
+   * - ``grid43``
+     - lattice, with flop
+     - spine
+     - 157.896
+     - 217.890
+   * - ``issue0`` to ``issue3``
+     - over the issue logic
+     - spine
+     - 151.794
+     - 159.840, 162.540, 192.780, 195.210
+   * - ``score0``, ``score1``
+     - over the scoreboards
+     - spine
+     - 145.260
+     - 156.330, 190.080
+   * - ``clock0``
+     - over the clock control
+     - spine
+     - 137.376
+     - 189.810
+
+The four ``u_simd<s>`` are placements of one hardened block, ``cu_simd``.
+A fix inside the partition is therefore an ECO of that one layout, and it
+goes into all four placements alike, with its spares used in the same place
+of each copy. A fix in the top's own logic can use only the top's spares,
+because each partition is a macro in the top's layout. ``u_simd0`` and
+``u_simd1`` are placed as drawn and ``u_simd2`` and ``u_simd3`` mirrored
+(FN). A point (x, y) in the partition's coordinates lies in the top as the
+table shows (R15).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Point (x, y) of the partition in the top (um)
+   * - ``u_simd0``
+     - (0, 127.68)
+     - N
+     - (x, y + 127.68)
+   * - ``u_simd1``
+     - (0, 0)
+     - N
+     - (x, y)
+   * - ``u_simd2``
+     - (182.736, 127.68)
+     - FN
+     - (276.912 - x, y + 127.68)
+   * - ``u_simd3``
+     - (182.736, 0)
+     - FN
+     - (276.912 - x, y)
 
 Power
 -----
@@ -397,7 +683,7 @@ Power
 The supplies are ``VDD`` and ``VSS``. Each is brought out as 51 vertical M9
 straps, 1.6 um wide and 244.37 um long, at a pitch of 5.4 um. The ``VSS``
 straps start at x = 1.2 um and the ``VDD`` straps at x = 3.9 um, so the two
-nets alternate every 2.7 um (R10). Connect every strap, because the block's
+nets alternate every 2.7 um (R15). Connect every strap, because the block's
 drop analysis feeds the grid at all of them.
 
 The static IR-drop limit of 2.5% per rail runs from the block's M9 pins to
@@ -414,34 +700,36 @@ partition adds to the drop in the top in front of it.
      - Run
    * - ``cu_simd``, from its M6 supply pins
      - 1.5%
-     - 0.57%
-     - 0.52%
-     - R10 (as R05)
+     - 0.43%
+     - 0.53%
+     - R15
    * - ``tattler_cu``, from its M9 pins to its cells and the partitions' pins
      - 1.0%
-     - 0.42%
+     - 0.43%
      - 0.56%
-     - R10
+     - R15
    * - Both levels
      - 2.5%
-     - 0.99%
-     - 1.08%
-     - own check, R10
+     - 0.85%
+     - 1.09%
+     - own check, R15
    * - Left of the 2.5%
      -
-     - 1.51%
-     - 1.42%
+     - 1.65%
+     - 1.41%
      -
 
-All drops are estimates. The drop in your grid up to the M9 pins is not
-included in any of them. If your chip counts that drop inside the block's
-2.5%, the last row is what remains for your grid.
+All drops are estimates. The sum of both levels is taken before rounding,
+so it can differ by 0.01 point from the sum of the rows above it. The drop
+in your grid up to the M9 pins is not included in any of them. If your chip
+counts that drop inside the block's 2.5%, the last row is what remains for
+your grid.
 
 The specification's power budget takes 1.8 mW for each ``fakeram7_128x64``
 and 4.5 mW for each ``fakeram7_64x256``, 70.2 mW for the 36 macros. The
 sign-off power runs take the macros' power from their typical-only Liberty
 views instead: about 2.29 mW for each ``fakeram7_128x64`` and 2.28 mW for
-each ``fakeram7_64x256`` (R10). The 128x64 macros thus already count above
+each ``fakeram7_64x256`` (R15). The 128x64 macros thus already count above
 their budget. The two staging macros count 2.22 mW each below theirs, and
 the top's sign-off configuration adds that shortfall to each, so the drops
 above include it.
@@ -454,8 +742,8 @@ derate on the macros' arcs. These figures rest on it and are estimates:
 
 - every timing path into and out of an SRAM, and the read cycle of the
   register files in particular,
-- the power of the macros, and with it the workload power of 125.1 mW at the
-  typical corner (R10), of which 120.3 mW is in the partitions and SRAMs,
+- the power of the macros, and with it the workload power of 125.6 mW at the
+  typical corner (R15), of which 120.9 mW is in the partitions and SRAMs,
 - every IR drop above.
 
 Hand-off views
@@ -498,7 +786,7 @@ The shift-mode timing reports of the views read more slack than sign-off,
 because OpenSTA drops the setup and hold checks on a scan flop's D pin when
 ``scan_en`` is held at 1 by case analysis. Sign-off keeps those checks, and
 its shift-mode slack is the one that is signed off. The functional reports
-agree with sign-off's within 2.1 ps.
+agree with sign-off's within 2.1 ps (R10).
 
 Releases
 --------

@@ -744,7 +744,8 @@ control at the top. The partition has 6 lattice groups and 4 extra ones, the
 top 14 and 7. No group lies inside a partition, within a macro's row halo,
 in the ``refclk`` region or within the port band along an edge with signal
 pins (5.4 um in the partition, 10.8 um at the top). A group takes two
-neighbouring rows, about 4 um long.
+neighbouring rows, about 4 um long, or three where its gates found their
+place one row above the flop.
 
 Spares are named ``spare_<group>_<n>``, where the group is ``grid<r><c>``
 for a lattice point or the unit's label with a number (``seq0``,

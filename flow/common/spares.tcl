@@ -1,8 +1,8 @@
 # Spare cells
 
 # The plan (SPARE_PLAN) sets spare_mix, spare_flop, spare_tie,
-# spare_tie_fanout, spare_grid, spare_dense, spare_clock, spare_keep_out,
-# spare_port_edges and spare_port_band. SPARE_STEP is flops ahead of scan
+# spare_tie_fanout, spare_grid, spare_lattice_skip, spare_dense,
+# spare_clock, spare_keep_out, spare_port_edges and spare_port_band. SPARE_STEP is flops ahead of scan
 # stitching, or gates after global placement.
 
 source $::env(SPARE_PLAN)
@@ -172,7 +172,6 @@ proc spare_split {masters} {
 proc spare_put {block place named} {
     lassign $place distance low_row high_row start
     set lefts {}
-    set rights {}
     foreach {name master} $named {
         lappend lefts $master
     }
@@ -249,10 +248,11 @@ if {$clock_net eq "NULL" || $scan_en_net eq "NULL"} {
 # Spares are named spare_GROUP_N, N counting the mix's gates in order with
 # the flop last, and found by that name. Tie cells are sparetie_GROUP_K.
 if {$spare_step eq "flops"} {
-    # Give each lattice point with a free place within half a pitch a group,
-    # and put its flop at the start of that place. Flops are clocked from
-    # the ungated branch and stay free of dont_touch, so that the tree
-    # builds them as ordinary sinks and the chains take them.
+    # Give each lattice point that the plan does not skip a group at a free
+    # place within half a pitch, and put its flop at the start of that
+    # place. Flops are clocked from the ungated branch and stay free of
+    # dont_touch, so that the tree builds them as ordinary sinks and the
+    # chains take them.
     lassign $spare_grid pitch_x pitch_y
     set pitch_x [expr {round($pitch_x * $micron)}]
     set pitch_y [expr {round($pitch_y * $micron)}]
@@ -267,12 +267,15 @@ if {$spare_step eq "flops"} {
         for {set c 0} {$c < $columns} {incr c} {
             set x [expr {[$core xMin] + $margin_x + round(($c + 0.5) * $pitch_x)}]
             set y [expr {[$core yMin] + $margin_y + round(($r + 0.5) * $pitch_y)}]
-            set place [spare_place_near $x $y $group_width $rows $site_width]
-            if {$place eq {} || [lindex $place 0] > $reach} {
+            set group [format "grid%d%d" $r $c]
+            if {$group in $spare_lattice_skip} {
                 incr skipped
                 continue
             }
-            set group [format "grid%d%d" $r $c]
+            set place [spare_place_near $x $y $group_width $rows $site_width]
+            if {$place eq {} || [lindex $place 0] > $reach} {
+                error "spares: lattice point $group has no free place within half a pitch; list it in spare_lattice_skip"
+            }
             set named [list spare_${group}_[llength $gate_masters] $flop_master sparetie_${group}_d $tie_master]
             lassign [spare_put $block $place $named] first second
             set flop [expr {[$first getMaster] eq $flop_master ? $first : $second}]
@@ -290,7 +293,7 @@ if {$spare_step eq "flops"} {
                 [spare_um [lindex $place 0]]]
         }
     }
-    puts "spares: lattice of $columns by $lattice_rows points, $groups flops placed, $skipped points without a free place"
+    puts "spares: lattice of $columns by $lattice_rows points, $groups flops placed, $skipped points skipped by the plan"
 } elseif {$spare_step eq "gates"} {
     # Spots: each lattice group's flop, then the units' extra groups
     set spots {}

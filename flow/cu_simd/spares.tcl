@@ -7,6 +7,7 @@
 
 source [file join [file dirname [info script]] spare_mix.tcl]
 set spare_grid {44.0 37.0}
+set spare_lattice_skip {}
 set spare_dense {seq {^u_sequencer\.} 2 coll {^u_collector} 2}
 # The SDC sets no fanout limit and the library none on the tie cells
 set spare_tie_fanout 12

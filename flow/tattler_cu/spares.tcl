@@ -7,6 +7,11 @@
 
 source [file join [file dirname [info script]] spare_mix.tcl]
 set spare_grid {44.0 48.0}
+# Lattice points inside the partitions
+set spare_lattice_skip {
+    grid00 grid01 grid04 grid05 grid10 grid11 grid14 grid15
+    grid30 grid31 grid34 grid35 grid40 grid41 grid44 grid45
+}
 set spare_dense {
     issue {^g_issue\\?\[[0-3]\\?\]\.u_issue\.(alloc|cand|last|issued)} 4
     score {^g_issue\\?\[[0-3]\\?\]\.u_issue\.pending} 2
