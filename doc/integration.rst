@@ -405,9 +405,10 @@ in a channel between two partitions, outside the ``refclk`` region.
 Each group holds two inverters and one gate of every other function that
 the table below gives for its level, and a lattice group adds the flop.
 ECO 1, the wake-latency change of the ECO'd top ``tattler_cu_eco1``, is made
-in metal on the top's spares. It takes four OR2 of the top and no spare of
-the partition, so the partition keeps all its spares and the top keeps
-those of the last column.
+in metal on the top's spares. It takes four OR2 of the top
+(``spare_clock0_6``, ``spare_grid32_6``, ``spare_score0_6`` and
+``spare_score1_6``) and no spare of the partition, so the partition keeps
+all its spares and the top keeps those of the last column (R16).
 
 .. list-table:: Spares of each level (R15) and what ECO 1 leaves
    :header-rows: 1
@@ -791,41 +792,75 @@ agree with sign-off's within 2.1 ps (R10).
 Releases
 --------
 
-Both releases have the same ports, pins, outline, clock tree, budgets and
-partition. They differ only in the wake latency, the number of ``sclk``
-cycles for which a SIMD's clock must have been enabled before the top sends
-it an op or a load row.
+Every release has the same ports, pins, outline, budgets and RTL. Releases
+1.0.1 and 1.1 share one layout of each level. Release 1.2 lays both levels
+out again with spare cells, so its layouts, clock trees and figures are its
+own (R15), and these notes give them. Within a release, the base top and
+the ECO'd top differ only in the wake latency, the number of ``sclk`` cycles
+for which a SIMD's clock must have been enabled before the top sends it an
+op or a load row.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
+     - Commit
+     - Top
      - Wake latency
      - Dispatch to ``cmp_done`` of the first op after a wake
-     - Layout
+     - How the change was made
      - Run
    * - 1.0.1
+     - ``678b550``
+     - ``tattler_cu``
      - 4 cycles
      - 26 cycles
-     - ``build/tattler_cu``, views in ``build/views/tattler_cu``
+     -
      - R12
    * - 1.1
+     - ``f64ec1e``
+     - ``tattler_cu_eco1``
      - 2 cycles
      - 24 cycles
-     - ``build/tattler_cu_eco1``, views in ``build/views/tattler_cu_eco1``
+     - four new OR2 cells in free sites, with new fill
      - R14
+   * - 1.2
+     - see the README
+     - ``tattler_cu``
+     - 4 cycles
+     - 26 cycles
+     -
+     - R17
+   * - 1.2
+     - see the README
+     - ``tattler_cu_eco1``
+     - 2 cycles
+     - 24 cycles
+     - four spare OR2 gates rewired in metal (M2 to M6)
+     - R17
 
-Release 1.1 is an ECO on the routed top of release 1.0.1. The RTL, bench,
-constraints and layout scripts of release 1.0.1 stay in the repository as
-they are, and ``make`` still builds that top. The change lives in
+You build a release from its own commit in a clean checkout with ``make
+signoff``, which writes each level's layout under ``build/LEVEL/final``,
+then ``make views``, which writes the hand-off views under
+``build/views/LEVEL``. The ECO'd top of each release is built from the
+routed top of the same commit. Release 1.1 rebuilt from ``f64ec1e`` with the
+tools as installed gives the GDS and DEF checksums of R14. The layouts of
+releases 1.1 and 1.2 are not interchangeable: the ECO'd top of release 1.2
+uses the spares of the release 1.2 top, and the partition inside both tops
+of a release is the partition of that release.
+
+The ECO keeps the RTL, bench, constraints and layout scripts of the base top
+as they are, and ``make`` still builds that top. The change lives in
 ``eco/`` as patches to the RTL and the bench, which ``make`` applies to a
-copy under ``build/tattler_cu_eco1/source``. The ECO stage synthesizes that
-copy, finds the changed logic by random simulation of both netlists, adds
-four OR gates in free sites beside their loads and routes only the changed
-nets. No cell of release 1.0.1 moves, so the pin, clock and timing figures
-in these notes hold for both releases. Sign-off of the ECO'd top is
-configured in ``signoff/tattler_cu_eco1.toml`` and proves its netlist
-equivalent to the changed RTL.
+copy under ``build/tattler_cu_eco1/source``. In release 1.2 the ECO stage
+synthesizes that copy with only the functions of the spare mix, finds the
+changed logic by random simulation of both netlists, maps each new gate onto
+the nearest unused spare of its function and routes only the changed nets.
+No cell is added, removed, moved or resized, and the fill is unchanged, so
+the base layers of both tops of release 1.2 are the same and the pin, clock
+and timing figures in these notes hold for both. Sign-off of the ECO'd top
+is configured in ``signoff/tattler_cu_eco1.toml``, keeps the base layers
+frozen and proves its netlist equivalent to the changed RTL.
 
 Rebuilding
 ----------
@@ -839,8 +874,8 @@ Rebuilding
      - Builds both levels from the RTL to GDS where their inputs changed,
        runs the whole sign-off of the partition, writes its views, signs off
        the top on them and runs the project's own checks, then builds the
-       ECO'd top of release 1.1 from the routed top, signs it off and runs
-       the own checks on it
+       ECO'd top from the routed top, signs it off and runs the own checks
+       on it
    * - ``make views``
      - Writes the hand-off views of every level under ``build/views/``
    * - ``make own-checks``

@@ -392,7 +392,9 @@ Each SIMD has one issue arbiter for its four waves. A wave is eligible when:
 - the SIMD accepts an instruction (``iss_ready``).
 
 The wake latency is 4 cycles in release 1.0.1 and 2 cycles in release 1.1,
-which differs from it only by that change. A load row waits for the same
+which differs from it only by that change. Release 1.2 has both: its base
+top ``tattler_cu`` keeps 4 cycles, and its ECO'd top ``tattler_cu_eco1``
+has 2. A load row waits for the same
 latency. *Tattler-CU integration notes* ("Releases") says how each release is
 built.
 

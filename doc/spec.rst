@@ -358,8 +358,10 @@ op after a wake is taken at the second edge of the partition's clock, one
 edge after the first that the gate passes, which leaves one cycle of margin.
 It reaches a bank at the fifth edge at the earliest, and the figure above is
 then 24 cycles. The change is made as an ECO on the routed top of release
-1.0.1, from the patches in ``eco/``. *Tattler-CU integration notes*
-("Releases") says how each release is built.
+1.0.1, from the patches in ``eco/``. Release 1.2 makes the same change from
+the same patches in metal alone, on the spare cells of its own top (see
+"Spare cells"). *Tattler-CU integration notes* ("Releases") says how each
+release is built.
 
 The top's storage is clock gated by its load enables. That covers the
 head-op registers, the scoreboard words, the staging tags, the ``ld_*`` input
@@ -730,9 +732,10 @@ writes ``flow/LEVEL/spare_mix.tcl``). In the partition the control logic is
 every gate in the fan-in of a register outside the lanes, where AO32 (950),
 AO21 (370) and AO221 (196) lead. The top's logic is control logic almost
 throughout, and AO32 (1,418), AO21 (752), OA332 (723), OA211 (665) and
-OA331 (634) lead. AND5 is added at the top because the worst path of the ECO'd top of release
-1.1 (R13) runs through one. The partition holds about 1.1% of
-its 14,796 synthesized cells as spares and the top about 1.9% of its 21,114.
+OA331 (634) lead. AND5 is added at the top because the worst path of the
+ECO'd top of release 1.1 (R13) runs through one. The partition holds about
+1.1% of its 14,796 synthesized cells as spares and the top about 1.9% of its
+21,114.
 
 Groups lie on a lattice over the core (44 x 37 um in the partition, 44 x 48
 um at the top), at the free place nearest each lattice point, and the

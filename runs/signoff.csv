@@ -39,16 +39,16 @@ tattler_cu_eco1,bench_fmas_per_kcycle,8000
 tattler_cu_eco1,bench_wake_op_cycles,24
 tattler_cu_eco1,bench_window_end_ns,2591.2
 tattler_cu_eco1,bench_window_start_ns,1651.2
-tattler_cu_eco1,cell_area_um2,4927.82
+tattler_cu_eco1,cell_area_um2,4892.13
 tattler_cu_eco1,core_area_um2,67663.4
 tattler_cu_eco1,die_area_um2,67663.4
 tattler_cu_eco1,excepted_endpoints,2
 tattler_cu_eco1,exceptions,4
-tattler_cu_eco1,hold_slack_ns,0.012808
+tattler_cu_eco1,hold_slack_ns,0.013528
 tattler_cu_eco1,max_delays_ns,1.25
 tattler_cu_eco1,period_ns,1.25
-tattler_cu_eco1,power_mw,125.081
-tattler_cu_eco1,setup_slack_ns,0.212132
-tattler_cu_eco1,synth_cells,21105
-tattler_cu_eco1,timed_endpoints,33444
-tattler_cu_eco1,wire_length_um,305265
+tattler_cu_eco1,power_mw,125.633
+tattler_cu_eco1,setup_slack_ns,0.111698
+tattler_cu_eco1,synth_cells,24353
+tattler_cu_eco1,timed_endpoints,33472
+tattler_cu_eco1,wire_length_um,306909
