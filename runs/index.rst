@@ -171,6 +171,16 @@ estimates.
      - 0
      - 2,438.62 and 4,892.13
      - `R15 spare cells in both levels <r15_spare_cells.rst>`_
+   * - R16
+     - ``tattler_cu_eco1``, metal-only ECO
+     - SIGNOFF PASS, nothing added, moved or resized, base layers frozen
+     - +111.7
+     - 0
+     - +13.5
+     - 0
+     - 0
+     - as R15
+     - `R16 ECO 1 in metal alone <r16_eco1_metal_only.rst>`_
 
 RTL freeze
 ----------
@@ -188,3 +198,6 @@ because the scan shift check of R08 read the top's four ``sclk`` chains at
 Release 1.1 changes the top's wake decode, for the reason in the
 specification ("Clock gating and idle"), as a patch in ``eco/`` that is
 applied to a copy under ``build/``. The frozen RTL itself is unchanged.
+Release 1.2 lays both levels out again with spare cells (R15) and makes the
+same change from the same patches in metal alone on the new top (R16). The
+RTL is unchanged.

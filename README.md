@@ -6,49 +6,54 @@ partitions (`cu_simd`, hardened once and placed four times), each with two
 FP32/INT32 lanes, banked VGPR files in eight 128x64 SRAMs and a four-stage
 fused multiply-add. The top (`tattler_cu`) holds the op buffer, issue and
 scoreboard, the credited load-return staging and the store path. The block is
-built on ASAP7 for 800 MHz and has 36 SRAM macros and 93,641 placed cells.
+built on ASAP7 for 800 MHz and has 36 SRAM macros and 93,584 placed cells,
+with spare cells in both levels for fixes in metal alone.
 
 ![Routed top level: four partitions beside the spine, op buffer at the north end, load staging at the south end](doc/img/tattler_cu_routed.png)
 
 The picture shows the routed top of run R10 with its supply straps hidden and
 the partitions drawn as their abstracts. `make tattler_cu-picture` writes it
-from the final layout, and `make cu_simd-picture` draws the routed partition
-with each unit's registers in colour (`doc/img/cu_simd_routed.png`).
+from the final layout. `make cu_simd-picture` draws the routed partition
+with each unit's registers and the spare groups in colour
+(`doc/img/cu_simd_routed.png`), and `make tattler_cu-spares-picture` the
+top's spare groups (`doc/img/tattler_cu_spares.png`, R15).
 
 ## Status
 
-Both levels are **signed off** at the frozen outline. The whole sign-off of
-the partition `cu_simd` reads SIGNOFF PASS and that of the top `tattler_cu`
-reads SIGNOFF PASS with the partition's run passed on the same GDS and RTL
-(run R10, commit `1cb0c88`, and again in R12). The ECO'd top of release 1.1
-(`tattler_cu_eco1`, wake latency 2 cycles) reads SIGNOFF PASS with nothing of
-the released top moved (R13). The releases below passed their release bars
-from a clean checkout. `signoff/pending` is empty. The RTL is frozen as of commit `7e7c614`, with one change since (the
-scan ports, commit `436329e`), and the outlines are frozen at 94.176 x
-116.64 um and 276.912 x 244.35 um.
+Both levels are **signed off** at the frozen outline with their spare cells.
+The whole sign-off of the partition `cu_simd` reads SIGNOFF PASS and that of
+the top `tattler_cu` reads SIGNOFF PASS with the partition's run passed on
+the same GDS and RTL (run R15). The ECO'd top `tattler_cu_eco1` (wake
+latency 2 cycles), made in metal alone on four of the top's spares, reads
+SIGNOFF PASS with its base layers, placement and clock tree unchanged (R16).
+The releases below passed their release bars from a clean checkout.
+`signoff/pending` is empty. The RTL is frozen as of commit `7e7c614`, with
+one change since (the scan ports, commit `436329e`), and the outlines are
+frozen at 94.176 x 116.64 um and 276.912 x 244.35 um.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput | at least 8000 FMAs per kcycle | 8000 | bench `+test=workload`, R10 |
-| Partition setup and hold, SS and FF, both modes | no negative slack | +53.4 ps, +10.2 ps | R10 (as R05) |
-| Top setup and hold, SS and FF, both modes | no negative slack | +212.1 ps, +12.8 ps | R10 |
-| Flat timing across the hierarchy | no negative slack | +53.4 ps setup, +12.8 ps hold | own check, R10 |
-| Partition cells (synthesis) | 48,000 setting, 1.5 times allowed | 14,796 | R10 |
-| Top cells of its own (synthesis) | 28,000 setting, 1.5 times allowed | 21,114 | R10 |
-| Placed cells of the CU | about 110,000 (early estimate) | 93,641 | R10 |
-| Partition utilization | 52% | 51.9% at the frozen outline | R03 |
-| Die area | 10,985 um2 partition, 67,664 um2 top | 10,984.7 and 67,663.4 um2 | R10 |
-| Top aspect ratio | at most 1.3 | 1.13 | R10 |
-| Channel between partitions | at most 12 um | 11.04 um | R10 |
-| SLVT share | at most 32% | 4.1% partition, 0.3% top, 3.0% of the CU | own check, R10 |
-| Idle standard-cell power | at most 15% of full load | 12.2% (4.72 of 38.77 mW) | own check, R10 |
-| Static IR drop, partition (estimate) | 1.5% | 0.57% VDD, 0.52% VSS | R10 (as R05) |
-| Static IR drop, top (estimate) | 1.0% | 0.42% VDD, 0.56% VSS | R10 |
-| Static IR drop, sum per rail (estimate) | 2.5% | 0.99% VDD, 1.08% VSS | own check, R10 |
-| Scan shift of one load at 100 MHz | | 6.71 us (longest chain 671 flops) | own check, R10 |
-| Dispatch to `cmp_done` of the first op after a wake | exactly 2 below release 1.0.1 in release 1.1 | 26 cycles (1.0.1), 24 cycles (1.1) | bench `+test=idle`, R12 and R13 |
-| ECO'd top: setup, hold, throughput | no negative slack, 8000 FMAs per kcycle | +212.1 ps, +12.8 ps, 8000 | R13 |
-| ECO'd top: start cells moved, removed or resized | none (frozen placement and clock tree) | 0; 4 cells added, 15 nets routed again | R13 |
+| Sustained throughput | at least 8000 FMAs per kcycle | 8000 | bench `+test=workload`, R15 |
+| Partition setup and hold, SS and FF, both modes | no negative slack | +50.6 ps, +12.9 ps | R15 |
+| Top setup and hold, SS and FF, both modes | no negative slack | +111.4 ps, +13.5 ps | R15 |
+| Flat timing across the hierarchy | no negative slack | +50.6 ps setup, +12.9 ps hold | own check, R15 |
+| Partition cells (synthesis) | 48,000 setting, 1.5 times allowed | 14,796 | R15 |
+| Top cells of its own (synthesis) | 28,000 setting, 1.5 times allowed | 21,206 | R15 |
+| Placed cells of the CU | about 110,000 (early estimate) | 93,584 | R15 |
+| Partition utilization | 52% | 52.3% at the frozen outline, spares included | own check, R15 |
+| Spare cells | about 1% of the partition's cells, 1 to 2% of the top's | 156 in 10 groups (1.1%), 392 in 21 groups (1.9%) | R15 |
+| Die area | 10,985 um2 partition, 67,664 um2 top | 10,984.7 and 67,663.4 um2 | R15 |
+| Top aspect ratio | at most 1.3 | 1.13 | R15 |
+| Channel between partitions | at most 12 um | 11.04 um | R15 |
+| SLVT share | at most 32% | 3.6% partition, 0.0% top, 2.5% of the CU | own check, R15 |
+| Idle standard-cell power | at most 15% of full load | 12.2% (4.79 of 39.32 mW) | own check, R15 |
+| Static IR drop, partition (estimate) | 1.5% | 0.43% VDD, 0.53% VSS | R15 |
+| Static IR drop, top (estimate) | 1.0% | 0.43% VDD, 0.56% VSS | R15 |
+| Static IR drop, sum per rail (estimate) | 2.5% | 0.85% VDD, 1.09% VSS | own check, R15 |
+| Scan shift of one load at 100 MHz | | 6.72 us (longest chain 672 flops) | own check, R15 |
+| Dispatch to `cmp_done` of the first op after a wake | exactly 2 below the base top in the ECO'd top | 26 cycles (base top), 24 cycles (ECO'd top) | bench `+test=idle`, R15 and R16 |
+| ECO'd top: setup, hold, throughput | no negative slack, 8000 FMAs per kcycle | +111.7 ps, +13.5 ps, 8000 | R16 |
+| ECO'd top: cells added, removed, resized or moved | none (frozen base layers, placement and clock tree) | 0; 4 spares used, 22 nets routed again on M2 to M6 | R16 |
 
 The IR and power figures are estimates, because the SRAM views are typical
 only. Sign-off takes the macros' power from those views (2.29 mW for each
@@ -98,8 +103,24 @@ change lives in `eco/` as patches that `make` applies to a copy of the RTL
 and bench under `build/`, and the ECO stage (`flow/tattler_cu_eco1`) edits
 the routed top of release 1.0.1 with four OR gates and routes 15 nets again
 (R13). `make views` writes its views under `build/views/tattler_cu_eco1`.
-*Tattler-CU integration notes* ("Releases") says which layout belongs to
-which release. Run R14 records the release run.
+
+Release 1.2 lays both levels out again with spare cells in their base layers
+(R15) and makes the same wake-latency change as a metal-only ECO on four OR2
+spares of the new top (R16). Its RTL, constraints, outlines and limits are
+those of release 1.1. The spare stage (`flow/common/spares.tcl`, with each
+level's plan in `flow/LEVEL/spares.tcl`) fixes a flop of each lattice group
+before the scan chains are stitched and the gates after global placement.
+The ECO stage runs in its metal-only mode (`ECO_MODE=metal`, the default),
+and the release 1.1 mode stays behind `ECO_MODE=cell`.
+
+You build a release from its own commit in a clean checkout, with `make
+signoff` and then `make views`. Release 1.1 stays buildable from `f64ec1e`
+with the tools as installed: rebuilt there, its partition, top and ECO'd top
+gave the GDS and DEF checksums of R14. The layouts of a release belong to
+its own commit: `build/cu_simd/final`, `build/tattler_cu/final` and
+`build/tattler_cu_eco1/final` of release 1.1 hold no spares, and those of
+release 1.2 do. *Tattler-CU integration notes* ("Releases") says which top
+has which wake latency.
 
 ### What is closed and what is open
 
@@ -108,43 +129,56 @@ Closed in release 1.0: the top's hold buffers fixed at their causes (about
 with no chain of the CU longer than a partition's, the top's VDD drop down
 to 0.42% of its 1.0% share with the staging macros' budgeted power, tests
 for every mutant that survived, and the planned sizes corrected to the
-measured ones. The partition's hold buffers are explained in R09 and were
-not changed, because its outline and views are frozen. Closed in release
-1.0.1: the top's hand-off views, a repeatable GDS, the picture of the routed
-partition, the worst paths of each sign-off run in its record, and the
-wake-latency mutant in the design's own bench. Closed in release 1.1: the
-wake latency of 2 cycles as a scripted ECO on the routed top, reviewed
-before it was written (design review, rows E1 to E8), signed off with its
-own configuration and with no start cell moved.
+measured ones. The partition's hold buffers are explained in R09. Closed in
+release 1.0.1: the top's hand-off views, a repeatable GDS, the picture of
+the routed partition, the worst paths of each sign-off run in its record,
+and the wake-latency mutant in the design's own bench. Closed in release
+1.1: the wake latency of 2 cycles as a scripted ECO on the routed top,
+reviewed before it was written (design review, rows E1 to E8), signed off
+with its own configuration and with no start cell moved. Closed in release
+1.2: spare cells in both levels (design review, rows S1 to S5), counted and
+placed by a stage that the floorplan check verifies, the wake-latency ECO in
+metal alone with `base_layers` frozen, the ECO stage's list of every net
+whose wiring changed and its whole-top timing in both modes, and both of its
+stops run (a missing function, and a timing miss, R16).
 
 Open or weak:
 
-- The bench checks the latency from dispatch to `cmp_done` of the first op
-  after a wake at the ports (26 cycles), so the design's own bench now
-  catches the wake-latency counter issuing two cycles early. The partition
-  clock gate's test enable held high is still caught only by the clock-gate
-  checks in `tb/internal`, because no port can see it: a gate that passes
-  every edge only lets the sleeping SIMD's registers take clocks with
-  nothing to do, which changes power but no value at a port. Sign-off allows no hierarchical reference in the design's own
-  bench, so these checks run as an extra bench, which does not count at a
-  release. The partition's load-row wait mutant is shown equivalent by
-  `make load-wait-proof` (a proof by SymbiYosys, since the equivalence
-  checker gave no answer) and by sign-off's own analysis.
-- The top still carries about 2,700 hold buffers, 1,640 of them on the
-  registers behind the input ports. Their port budget's minimum of 0 and the
-  5% derate on a clock tree of about 370 ps leave about 30 ps to buffer on
-  each bit, and the count moves by a few hundred between layouts that differ
-  only in placement.
-- Hold at the fast corner is met by +12.8 ps at the top and 10.2 ps in
-  the partition.
-- The ECO stage finds the patch by random simulation of both netlists, which
-  proves nothing by itself. Sign-off's equivalence check on the ECO'd top is
-  the proof. The stage stops, rather than repairs, where the change misses
-  timing, and that branch has never run.
+- The partition clock gate's test enable held high is caught only by the
+  clock-gate checks in `tb/internal`, because no port can see it: a gate
+  that passes every edge only lets the sleeping SIMD's registers take clocks
+  with nothing to do, which changes power but no value at a port. Sign-off
+  allows no hierarchical reference in the design's own bench, so these
+  checks run as an extra bench, which does not count at a release. The
+  partition's load-row wait mutant is shown equivalent by `make
+  load-wait-proof` (a proof by SymbiYosys, since the equivalence checker
+  gave no answer) and by sign-off's own analysis.
+- The top carries 2,320 hold buffers (R15), most of them on the registers
+  behind the input ports. Their port budget's minimum of 0 and the 5%
+  derate on a clock tree of about 340 ps leave about 30 ps to buffer on
+  each bit, and the count moves by a few hundred between layouts that
+  differ only in placement.
+- Hold at the fast corner is met by +13.5 ps at the top and +12.9 ps in the
+  partition.
+- The top's setup margin fell from +212.1 ps to +111.4 ps in R15. The top is
+  synthesized against the partition's timing view, which the new partition
+  layout changed, and the new netlist takes `srst_n` to
+  `u_load.credit_due` through two more gates. The spares are not on the
+  path.
+- The ECO stage finds the patch by random simulation of both netlists,
+  which proves nothing by itself. Sign-off's equivalence check on the ECO'd
+  top is the proof. The mapping of a new register onto a spare flop has run
+  only in its test, and the cell mode has not run on the release 1.2 top.
+- The spare mix has no multiplexer, because the library has none, and a
+  change that needs more flops than the 14 spare flops of the top (6 in the
+  partition) cannot be made in metal. The tie cells' fanout of 12 is the
+  project's own limit, because neither the SDC nor the library sets one.
+- The ECO level's patch and edit rules follow the top's final files by
+  date, so a rebuild of an unchanged top runs the patch search again (about
+  2.5 minutes) without changing its result.
 - The hand-off's shift-mode timing reports read more slack than sign-off,
   because OpenSTA drops the checks on a scan flop's D pin when `scan_en` is
-  held at 1. The views' README says so. The functional reports agree with
-  sign-off within 2.1 ps.
+  held at 1. The views' README says so.
 
 ## Using the repository
 
@@ -160,13 +194,16 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make place` | the partition through placement |
 | `make tattler_cu-place` | the top through placement |
 | `make ci` | the partition through global placement and the equivalence proof |
-| `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks, then the ECO'd top of release 1.1 from the routed top, its sign-off and own checks |
-| `make tattler_cu_eco1-eco` | the ECO stage alone: patch, synthesize, compare, edit, place and route the released top |
+| `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks, then the ECO'd top from the routed top, its sign-off and own checks |
+| `make tattler_cu_eco1-eco` | the ECO stage alone: patch, synthesize, compare, rewire the spares and route the changed nets of the routed top |
+| `make tattler_cu_eco1-timing-stop` | shows the ECO stage stopping on a timing miss, at a margin of 1,000 ps |
+| `make spare-plan-LEVEL` | writes the level's spare mix (`flow/LEVEL/spare_mix.tcl`) from its synthesized netlist |
+| `make floorplan-rules-LEVEL` | the floorplan check on the globally placed level, spare groups included |
 | `make views` | the hand-off views of each level under `build/views/`, after `make signoff` |
 | `make cell-counts` | the placed cells of each routed level and of the whole CU |
 
-Runs repeat exactly at a fixed thread count. The signed-off layouts were
-built with `NUM_CORES=6`.
+Runs repeat exactly at a fixed thread count. The layouts of release 1.2 were
+built with `NUM_CORES=8`.
 
 The design is described in `doc/spec.rst` and its ports in
 `doc/interface.rst`. The review table is `doc/design_review.rst`, the memory
