@@ -43,8 +43,14 @@ Each partition chain has 672 flops (671 before), and the top's chains 35 to
    :alt: Routed top with its spare groups ringed in red
 
    The routed top with its 21 spare groups (red, ringed), the issue
-   registers (green) and the clock control (amber). The partition's picture
-   is in the specification ("Partition outline").
+   registers (green) and the clock control (amber).
+
+.. figure:: ../doc/img/cu_simd_routed.png
+   :alt: Routed partition with its ten spare groups ringed in red
+
+   The routed partition with its ten spare groups (red, ringed) among the
+   lanes (red), collectors (blue), bank registers (green), load queue
+   (amber), sequencer (purple) and writeback (teal).
 
 Before and after
 ----------------
