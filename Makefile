@@ -199,6 +199,14 @@ $$($(1)_DIR)/signoff.done: $$($(1)_DIR)/signoff.stamp
 		2>&1 | tee $$($(1)_DIR)/signoff.log
 	touch $$@
 
+# Spares of the final layout against the globally placed level that they
+# were put into (the ECO level's come from the top)
+$(1)_SPARES_FROM ?= $(1)
+.PHONY: spares-final-$(1)
+spares-final-$(1): $$($(1)_DIR)/final/$(1).gds $$($$($(1)_SPARES_FROM)_DIR)/gp_checks/passed
+	$(PYTHON) scripts/check_spares_final.py --placed $$($$($(1)_SPARES_FROM)_DIR)/gp_checks/$$($(1)_SPARES_FROM).def \
+		--final $$($(1)_DIR)/final/$(1).def
+
 # Spare mix from the synthesized netlist's control logic, written into the
 # level's flow folder and committed
 .PHONY: spare-plan-$(1)
@@ -297,12 +305,13 @@ own-checks-tattler_cu_eco1:
 		--top-spef '$(REAL_BUILD)/signoff/tattler_cu_eco1/parasitics/{corner}.spef' \
 		--work-dir $(REAL_BUILD)/own/tattler_cu_eco1 --log-dir $(REAL_BUILD)/own/tattler_cu_eco1/logs
 
-# Sign-off of every level, partition first, then the own checks
+# Sign-off of every level, partition first, then the own checks, with the
+# spares of each final layout checked against their placement
 signoff:
-	$(MAKE) signoff-cu_simd cu_simd-views
-	$(MAKE) signoff-tattler_cu
+	$(MAKE) signoff-cu_simd cu_simd-views spares-final-cu_simd
+	$(MAKE) signoff-tattler_cu spares-final-tattler_cu
 	$(MAKE) own-checks
-	$(MAKE) signoff-tattler_cu_eco1
+	$(MAKE) signoff-tattler_cu_eco1 spares-final-tattler_cu_eco1
 	$(MAKE) own-checks-tattler_cu_eco1
 
 # Hand-off views of each level under build/views, taken or written from

@@ -35,7 +35,8 @@ At the top, 14 of the 30 lattice points found a free place within half a
 pitch, in the spine and in the channels between the partitions. The others
 lie inside the partitions. Every spare and tie cell of both levels has the
 same master, place and orientation in the final DEF as after global
-placement, so repair, the clock tree, routing and fill went around them.
+placement (``make spares-final-LEVEL``), so repair, the clock tree, routing
+and fill went around them.
 Each partition chain has 672 flops (671 before), and the top's chains 35 to
 672. The scan shift check shifted every chain through its spare flops.
 

@@ -15,6 +15,7 @@ tattler_cu_eco1_EXTRA_LIBS = $(tattler_cu_EXTRA_LIBS)
 tattler_cu_eco1_BLACKBOXES = $(tattler_cu_BLACKBOXES)
 tattler_cu_eco1_SYNTH_SCRIPT = $(tattler_cu_SYNTH_SCRIPT)
 tattler_cu_eco1_ECO = 1
+tattler_cu_eco1_SPARES_FROM = tattler_cu
 
 # The change goes onto the top's spare cells and its wiring alone (metal), or
 # into new cells in free sites as in release 1.1 (cell). In metal mode the

@@ -199,6 +199,7 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make tattler_cu_eco1-timing-stop` | shows the ECO stage stopping on a timing miss, at a margin of 1,000 ps |
 | `make spare-plan-LEVEL` | writes the level's spare mix (`flow/LEVEL/spare_mix.tcl`) from its synthesized netlist |
 | `make floorplan-rules-LEVEL` | the floorplan check on the globally placed level, spare groups included |
+| `make spares-final-LEVEL` | checks that every spare and tie cell of the final layout has the master, place and orientation it had after global placement (`make signoff` runs it for each level) |
 | `make views` | the hand-off views of each level under `build/views/`, after `make signoff` |
 | `make cell-counts` | the placed cells of each routed level and of the whole CU |
 
