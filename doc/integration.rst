@@ -825,14 +825,14 @@ op or a load row.
      - four new OR2 cells in free sites, with new fill
      - R14
    * - 1.2
-     - see the README
+     - ``a524b31``
      - ``tattler_cu``
      - 4 cycles
      - 26 cycles
      -
      - R17
    * - 1.2
-     - see the README
+     - ``a524b31``
      - ``tattler_cu_eco1``
      - 2 cycles
      - 24 cycles

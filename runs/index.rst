@@ -181,6 +181,16 @@ estimates.
      - 0
      - as R15
      - `R16 ECO 1 in metal alone <r16_eco1_metal_only.rst>`_
+   * - R17
+     - all three, release 1.2
+     - release bars, SIGNOFF PASS; views complete
+     - +111.4
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - as R15 and R16
+     - `R17 release 1.2 <r17_release_1_2.rst>`_
 
 RTL freeze
 ----------

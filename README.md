@@ -72,6 +72,7 @@ it off from a clean checkout. The repository holds no tags.
 | 1.0 | `36df8c7` | R11 | both levels signed off, the top's views stopped at its IR report |
 | 1.0.1 | `678b550` | R12 | the same layouts, the top's views complete, repeatable GDS |
 | 1.1 | `f64ec1e` | R14 | release 1.0.1 and the ECO'd top with a wake latency of 2 cycles |
+| 1.2 | `a524b31` | R17 | both levels with spare cells, and the ECO'd top made in metal alone on four of them |
 
 Run R11 rebuilt release 1.0 with `make signoff NUM_CORES=6` (SIGNOFF PASS at
 both levels, own checks 7 of 7), then ran `signoff run signoff/NAME.toml
@@ -120,7 +121,9 @@ gave the GDS and DEF checksums of R14. The layouts of a release belong to
 its own commit: `build/cu_simd/final`, `build/tattler_cu/final` and
 `build/tattler_cu_eco1/final` of release 1.1 hold no spares, and those of
 release 1.2 do. *Tattler-CU integration notes* ("Releases") says which top
-has which wake latency.
+has which wake latency. Run R17 records the release run of release 1.2: the
+three levels passed the release bars from a clean checkout of `a524b31`,
+with the GDS of R15 and R16 byte for byte.
 
 ### What is closed and what is open
 
