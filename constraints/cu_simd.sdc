@@ -10,8 +10,12 @@ if {$mode ni {func shift}} {
 
 set_cmd_units -time ps -capacitance fF
 
-# Clock sclk
-set period [expr {$mode eq "shift" ? 10000 : 1250}]
+# Clock sclk. A speed grade sets its functional period (ps) in SCLK_FUNC_PERIOD.
+set func_period 1250
+if {[info exists ::env(SCLK_FUNC_PERIOD)]} {
+    set func_period $::env(SCLK_FUNC_PERIOD)
+}
+set period [expr {$mode eq "shift" ? 10000 : $func_period}]
 create_clock -name sclk -period $period [get_ports sclk]
 set_clock_uncertainty -setup 38 [get_clocks sclk]
 set_clock_uncertainty -hold 8 [get_clocks sclk]

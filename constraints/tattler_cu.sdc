@@ -11,11 +11,15 @@ if {$mode ni {func shift}} {
 
 set_cmd_units -time ps -capacitance fF
 
-# Clocks
+# Clocks. A speed grade sets the functional sclk period (ps) in SCLK_FUNC_PERIOD.
+set func_period 1250
+if {[info exists ::env(SCLK_FUNC_PERIOD)]} {
+    set func_period $::env(SCLK_FUNC_PERIOD)
+}
 if {$mode eq "shift"} {
     set sclk_period 10000
 } else {
-    set sclk_period 1250
+    set sclk_period $func_period
 }
 set refclk_period 10000
 create_clock -name sclk -period $sclk_period [get_ports sclk]
@@ -121,6 +125,6 @@ if {$mode eq "func"} {
     # The idle flag enters refclk through a two-flop synchronizer. Bound the flag's path to
     # one sclk period without clock latency, and drop its hold check because the two
     # clocks have no fixed phase.
-    set_max_delay -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks refclk] 1250
+    set_max_delay -ignore_clock_latency -from [get_clocks sclk] -to [get_clocks refclk] $func_period
     set_false_path -hold -from [get_clocks sclk] -to [get_clocks refclk]
 }
