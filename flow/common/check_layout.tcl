@@ -29,9 +29,15 @@ set findings [lsearch -all -inline [split [read $channel] \n] Warning:*]
 close $channel
 verdict constraints [expr {[llength $findings] == 0}] [join $findings " "]
 
-# Macros: fixed, inside the core and apart from each other
+# Macros: fixed, apart from each other and inside the core, but for the
+# masters of DIE_EDGE_MACROS, which lie inside the die and may meet its edges
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set die [$block getDieArea]
+set edge_masters {}
+if {[info exists ::env(DIE_EDGE_MACROS)]} {
+    set edge_masters $::env(DIE_EDGE_MACROS)
+}
 set macros {}
 set bad {}
 foreach inst [$block getInsts] {
@@ -43,9 +49,10 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend bad "[$inst getName] is not fixed"
     }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
-        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        lappend bad "[$inst getName] lies outside the core"
+    set bound [expr {[[$inst getMaster] getName] in $edge_masters ? $die : $core}]
+    if {[$box xMin] < [$bound xMin] || [$box yMin] < [$bound yMin]
+        || [$box xMax] > [$bound xMax] || [$box yMax] > [$bound yMax]} {
+        lappend bad "[$inst getName] lies outside the [expr {$bound eq $die ? "die" : "core"}]"
     }
 }
 foreach first $macros {

@@ -43,6 +43,8 @@ export REFCLK_REGION_LENGTH = 21.6
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/tattler_cu/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/tattler_cu/supply_pins.tcl
+# The partitions meet the die's north and south edges, outside the rows
+export DIE_EDGE_MACROS = cu_simd
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 # The macro placer would block both channels between the partitions, where

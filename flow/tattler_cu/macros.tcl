@@ -18,6 +18,19 @@ proc instances_of {block master_name} {
 
 proc place {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    report_place $inst $orient
+}
+
+# The partitions meet the die's edges beyond the rows, where the macro
+# placer refuses them, so they are set in the database
+proc place_partition {inst x y orient} {
+    set micron [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    report_place $inst $orient
+}
+
+proc report_place {inst orient} {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     set micron [[ord::get_db_block] getDbUnitsPerMicron]
@@ -55,7 +68,7 @@ foreach inst $partitions index {0 1 2 3} {
     set east [expr {$index >= 2}]
     set x [expr {$east ? $spine_east : 0}]
     set y [expr {$index % 2 == 0 ? $north_y : 0}]
-    place $inst $x $y [expr {$east ? "MY" : "R0"}]
+    place_partition $inst $x $y [expr {$east ? "MY" : "R0"}]
 }
 
 # Memory pins lie on the left edge. Place each pair facing across the spine,

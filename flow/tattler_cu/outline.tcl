@@ -75,15 +75,20 @@ if {$channel > 12.0} {
     error [format "the channel between north and south partitions is %.3f um, above 12 um" $channel]
 }
 
-# Outline, with the core on the die so that the partitions meet its edges
+# Die size
 set die_width [format %.3f [expr {2 * $partition_width + $spine}]]
 set die_height [format %.3f $die_height]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 if {$aspect > 1.3} {
     error [format "aspect ratio %.2f is above 1.3" $aspect]
 }
+# Outline, with the rows one row inside the north and south edges. A row on
+# the die edge puts its rail's outer half, its cells' gate and contact shapes
+# and the grid's vias past the die, where the neighbouring block abuts. The
+# partitions still meet the die's edges.
+set row_inset 0.27
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
-set ::env(CORE_AREA) [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list 0 $row_inset $die_width [format %.3f [expr {$die_height - $row_inset}]]]
 
 # Report the derivation
 set free_area [expr {$die_width * $die_height - 4 * $partition_width * $partition_height}]

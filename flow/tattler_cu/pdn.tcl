@@ -9,7 +9,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 with straps on M5 and M6 serve the spine and the
 # channels. Straps on M7 to M9 span the whole die, and those on M9 are the
 # top's supply pins. The M7 straps run out to the die's edge, so that the pin
-# placer leaves their tracks free.
+# placer leaves their tracks free. M8 and M9 end on the die's edge too,
+# because the grid would otherwise carry them out to the outer edge of the
+# last rail and past the die.
 #
 # M7 to M9 run at a pitch of 5.4 um. Each partition's current enters its
 # own M6 straps, and at an M7 pitch of 10.8 um it ran up to 7.2 um along
@@ -20,8 +22,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.4 -offset 1.2 -extend_to_boundary
-add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 5.4 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 5.4 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
