@@ -189,6 +189,7 @@ class Library:
         self.layers = []
         self.sites = {}
         self.masters = {}
+        self.vias = {}
 
     def read(self, path):
         tokens = Tokens(path)
@@ -204,7 +205,9 @@ class Library:
                 self.read_site(tokens)
             elif keyword == "MACRO":
                 self.read_macro(tokens)
-            elif keyword in ("VIA", "VIARULE", "NONDEFAULTRULE"):
+            elif keyword == "VIA":
+                self.read_via(tokens)
+            elif keyword in ("VIARULE", "NONDEFAULTRULE"):
                 tokens.skip_to_end(tokens.next())
             elif keyword in ("UNITS", "PROPERTYDEFINITIONS", "SPACING"):
                 tokens.skip_to_end(keyword)
@@ -224,6 +227,25 @@ class Library:
             rest = tokens.statement()
             if keyword == "TYPE" and rest == ["ROUTING"] and name not in self.layers:
                 self.layers.append(name)
+
+    def read_via(self, tokens):
+        name = tokens.next()
+        shapes = []
+        layer = None
+        while True:
+            keyword = tokens.next()
+            if keyword == "END" and tokens.peek() == name:
+                tokens.next()
+                break
+            rest = tokens.statement()
+            if rest and rest[0] == "MASK":
+                rest = rest[2:]
+            if keyword == "LAYER":
+                layer = rest[0]
+            elif keyword == "RECT":
+                x1, y1, x2, y2 = map(float, rest[:4])
+                shapes.append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        self.vias[name] = shapes
 
     def read_site(self, tokens):
         name = tokens.next()
@@ -318,7 +340,7 @@ class Port:
 class Design:
     SIMPLE = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "TECHNOLOGY", "HISTORY", "TRACKS",
               "GCELLGRID", "COMPONENTMASKSHIFT"}
-    SKIPPED = {"PROPERTYDEFINITIONS", "VIAS", "STYLES", "NONDEFAULTRULES", "GROUPS", "FILLS", "SLOTS",
+    SKIPPED = {"PROPERTYDEFINITIONS", "STYLES", "NONDEFAULTRULES", "GROUPS", "FILLS", "SLOTS",
                "PINPROPERTIES", "SCANCHAINS"}
 
     def __init__(self):
@@ -332,12 +354,15 @@ class Design:
         self.regions = {}
         self.supply_layers = defaultdict(set)
         self.nets = defaultdict(list)
+        self.vias = {}
+        self.special_shapes = []
+        self.special_vias = []
 
     def read(self, path):
         tokens = Tokens(path)
         readers = {"COMPONENTS": self.read_component, "PINS": self.read_port,
                    "BLOCKAGES": self.read_blockage, "SPECIALNETS": self.read_special_net,
-                   "NETS": self.read_net, "REGIONS": self.read_region}
+                   "NETS": self.read_net, "REGIONS": self.read_region, "VIAS": self.read_via}
         while True:
             keyword = tokens.next()
             if keyword == "END":
@@ -500,6 +525,70 @@ class Design:
         close()
         self.ports[port.name] = port
 
+    def read_via(self, tokens):
+        name = tokens.next()
+        shapes = []
+        rule = {}
+        while (token := tokens.next()) != ";":
+            if token != "+":
+                tokens.fail(f"unexpected '{token}' in via {name}")
+            keyword = tokens.next()
+            if keyword == "RECT":
+                layer = tokens.next()
+                if tokens.peek() == "+":
+                    tokens.next()
+                    tokens.expect("MASK")
+                    tokens.next()
+                shapes.append((layer, self.rect(tokens)))
+            elif keyword == "POLYGON":
+                layer = tokens.next()
+                words = []
+                while tokens.peek() not in ("+", ";"):
+                    words.append(tokens.next())
+                while words and words[0] != "(":
+                    words = words[2:]
+                points = self.points(tokens, words)
+                xs, ys = [x for x, _ in points], [y for _, y in points]
+                shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+            elif keyword in ("VIARULE", "PATTERN"):
+                rule[keyword] = tokens.next()
+            elif keyword in ("CUTSIZE", "CUTSPACING", "ROWCOL", "ORIGIN"):
+                rule[keyword] = (tokens.number(), tokens.number())
+            elif keyword == "LAYERS":
+                rule[keyword] = (tokens.next(), tokens.next(), tokens.next())
+            elif keyword in ("ENCLOSURE", "OFFSET"):
+                rule[keyword] = tuple(tokens.number() for _ in range(4))
+            else:
+                tokens.fail(f"unknown via option {keyword}")
+        if "VIARULE" in rule:
+            shapes += self.rule_via_shapes(tokens, name, rule)
+        self.vias[name] = shapes
+
+    @staticmethod
+    def rule_via_shapes(tokens, name, rule):
+        """Metal and cut boxes of a via that a via rule generates, about its origin."""
+        missing = [key for key in ("CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE") if key not in rule]
+        if missing:
+            tokens.fail(f"via {name} lacks {', '.join(missing)}")
+        cut_x, cut_y = rule["CUTSIZE"]
+        space_x, space_y = rule["CUTSPACING"]
+        rows, columns = rule.get("ROWCOL", (1, 1))
+        bottom_x, bottom_y, top_x, top_y = rule["ENCLOSURE"]
+        origin_x, origin_y = rule.get("ORIGIN", (0, 0))
+        offsets = rule.get("OFFSET", (0, 0, 0, 0))
+        width = columns * cut_x + (columns - 1) * space_x
+        height = rows * cut_y + (rows - 1) * space_y
+        bottom, cut, top = rule["LAYERS"]
+
+        # Place the cut array and each metal's enclosure about the origin
+        def box(center_x, center_y, half_x, half_y):
+            return (round(origin_x + center_x - half_x), round(origin_y + center_y - half_y),
+                    round(origin_x + center_x + half_x), round(origin_y + center_y + half_y))
+
+        return [(bottom, box(offsets[0], offsets[1], width / 2 + bottom_x, height / 2 + bottom_y)),
+                (cut, box(0, 0, width / 2, height / 2)),
+                (top, box(offsets[2], offsets[3], width / 2 + top_x, height / 2 + top_y))]
+
     def read_blockage(self, tokens):
         kind = tokens.next()
         if kind not in ("LAYER", "PLACEMENT"):
@@ -583,23 +672,93 @@ class Design:
             if keyword in self.WIRES and keyword != "NOSHIELD":
                 if keyword == "SHIELD":
                     tokens.next()
-                layers.add(tokens.next())
-                while True:
-                    token = tokens.next()
-                    if token == "NEW":
-                        layers.add(tokens.next())
-                    elif token == "+" and tokens.peek() in ("SHAPE", "STYLE", "MASK"):
-                        tokens.next()
-                        tokens.next()
-                    elif token in ("+", ";"):
-                        break
-            elif keyword in ("RECT", "POLYGON"):
-                layers.add(tokens.next())
-                token = self.option_values(tokens, None, known)
+                token = self.special_wiring(tokens, name, layers)
+            elif keyword == "RECT":
+                layer = tokens.next()
+                layers.add(layer)
+                if tokens.peek() == "+":
+                    tokens.next()
+                    tokens.expect("MASK")
+                    tokens.next()
+                self.special_shapes.append((layer, self.rect(tokens)))
+                token = tokens.next()
+            elif keyword == "POLYGON":
+                layer = tokens.next()
+                layers.add(layer)
+                words = []
+                while tokens.peek() not in ("+", ";"):
+                    words.append(tokens.next())
+                while words and words[0] != "(":
+                    words = words[2:]
+                points = self.points(tokens, words)
+                xs, ys = [x for x, _ in points], [y for _, y in points]
+                self.special_shapes.append((layer, (min(xs), min(ys), max(xs), max(ys))))
+                token = tokens.next()
             elif keyword in self.SPECIAL_OPTIONS:
                 token = self.option_values(tokens, self.SPECIAL_OPTIONS[keyword], known)
             else:
                 tokens.fail(f"unknown special net option {keyword}")
+
+    def special_wiring(self, tokens, name, layers):
+        """Read the paths of one wiring statement of a special net; return the token after it.
+
+        A special wire's path ends flush with its last point, and a point
+        may carry an extension of its own. A via stands at the point before it."""
+        token = "NEW"
+        while token == "NEW":
+            layer = tokens.next()
+            layers.add(layer)
+            width = tokens.number()
+            while tokens.peek() == "+":
+                tokens.next()
+                option = tokens.next()
+                if option not in ("SHAPE", "STYLE", "MASK"):
+                    tokens.fail(f"unexpected option {option} in the wiring of special net {name}")
+                tokens.next()
+            previous = None
+            while True:
+                token = tokens.next()
+                if token == "(":
+                    x, y = tokens.next(), tokens.next()
+                    extension = 0.0
+                    if tokens.peek() != ")":
+                        extension = tokens.number()
+                    tokens.expect(")")
+                    point = (previous[0] if x == "*" else int(float(x)), previous[1] if y == "*" else int(float(y)),
+                             extension)
+                    if previous is not None:
+                        self.special_shapes.append((layer, self.segment(tokens, previous, point, width)))
+                    previous = point
+                elif token in ("NEW", "+", ";"):
+                    break
+                else:
+                    if previous is None:
+                        tokens.fail(f"via {token} before any point in special net {name}")
+                    repeat, step = (1, 1), (0, 0)
+                    if tokens.peek() == "DO":
+                        tokens.next()
+                        columns = int(tokens.number())
+                        tokens.expect("BY")
+                        rows = int(tokens.number())
+                        tokens.expect("STEP")
+                        repeat, step = (columns, rows), (int(tokens.number()), int(tokens.number()))
+                    for column in range(repeat[0]):
+                        for row in range(repeat[1]):
+                            self.special_vias.append((token, previous[0] + column * step[0],
+                                                      previous[1] + row * step[1]))
+        return token
+
+    @staticmethod
+    def segment(tokens, start, end, width):
+        half = width / 2
+        (x1, y1, start_extension), (x2, y2, end_extension) = start, end
+        if x1 == x2:
+            low, high = sorted(((y1, start_extension), (y2, end_extension)))
+            return (round(x1 - half), round(low[0] - low[1]), round(x1 + half), round(high[0] + high[1]))
+        if y1 == y2:
+            low, high = sorted(((x1, start_extension), (x2, end_extension)))
+            return (round(low[0] - low[1]), round(y1 - half), round(high[0] + high[1]), round(y1 + half))
+        tokens.fail(f"diagonal special wire from {start[:2]} to {end[:2]}")
 
     def read_net(self, tokens):
         name = clean(tokens.next())
@@ -1253,6 +1412,40 @@ def rule_macro_inside_core(check):
             bad.append(f"{macro.name} at {check.span(macro.box)}")
     text = f"{len(check.macros)} macros in the core {check.span(check.core)} ({check.core_source})"
     return not bad, (f"outside the core: {listing(bad)}; " if bad else "") + text
+
+
+def rule_die_shapes(check):
+    design, die = check.design, check.design.die
+    shapes = list(design.special_shapes)
+    for name, x, y in design.special_vias:
+        if name in design.vias:
+            shapes += [(layer, (x + box[0], y + box[1], x + box[2], y + box[3])) for layer, box in design.vias[name]]
+        elif name in check.library.vias:
+            shapes += [(layer, tuple(round(value * check.units) + offset for value, offset in
+                                     zip(corners, (x, y, x, y)))) for layer, *corners in check.library.vias[name]]
+        else:
+            raise Unreadable(f"special wiring places via {name}, which neither the DEF nor a LEF defines")
+    for port in design.ports.values():
+        shapes += port.shapes
+    shapes += [("instances", component.box) for component in design.components.values()
+               if component.status != "UNPLACED"]
+
+    # Count each shape that reaches past the die, by layer
+    outside = Counter()
+    farthest = Counter()
+    for layer, box in shapes:
+        beyond = max(die[0] - box[0], die[1] - box[1], box[2] - die[2], box[3] - die[3])
+        if beyond > 0:
+            outside[layer] += 1
+            farthest[layer] = max(farthest[layer], beyond)
+    counted = (f"{len(design.special_shapes)} supply wires, {len(design.special_vias)} supply vias, "
+               f"{sum(len(port.shapes) for port in design.ports.values())} pin shapes and "
+               f"{len(design.components)} instances")
+    if outside:
+        by_layer = ", ".join(f"{layer} {count} (up to {check.um(farthest[layer]) * 1000:g} nm)"
+                             for layer, count in sorted(outside.items()))
+        return False, f"{sum(outside.values())} shapes reach past the die: {by_layer}; of {counted}"
+    return True, f"none of {counted} reaches past the die {check.span(die)}"
 
 
 def rule_macro_grid(check):
