@@ -63,11 +63,16 @@ $(REAL_BUILD)/tattler_cu_eco1/spare_dont_use.txt: scripts/spare_dont_use.py $(ta
 .PHONY: tattler_cu_eco1-patch tattler_cu_eco1-eco
 tattler_cu_eco1-patch: $(tattler_cu_eco1_DIR)/eco/edits.tcl
 
-$(tattler_cu_eco1_DIR)/patch.stamp: FORCE
-	$(STAMP) $@ scripts/eco_netlist.py --setting "MODE=$(ECO_MODE)"
+# The search reruns when the content of its inputs changes, so a top that is
+# built again with the same result keeps the edits
+tattler_cu_eco1_PATCH_INPUTS = scripts/eco_netlist.py $(tattler_cu_eco1_DIR)/synth/tattler_cu_eco1.v \
+	$(tattler_cu_DIR)/final/tattler_cu.v $(tattler_cu_DIR)/final/tattler_cu.def $(call slow_libs,tattler_cu) \
+	$(call level_lefs,tattler_cu)
 
-$(tattler_cu_eco1_DIR)/eco/edits.tcl: $(tattler_cu_eco1_DIR)/synth/tattler_cu_eco1.v $(tattler_cu_DIR)/final/tattler_cu.gds \
-		$(tattler_cu_eco1_DIR)/patch.stamp
+$(tattler_cu_eco1_DIR)/patch.stamp: $(tattler_cu_eco1_DIR)/synth/tattler_cu_eco1.v $(tattler_cu_DIR)/final/tattler_cu.gds FORCE
+	$(STAMP) $@ $(tattler_cu_eco1_PATCH_INPUTS) --setting "MODE=$(ECO_MODE)"
+
+$(tattler_cu_eco1_DIR)/eco/edits.tcl: $(tattler_cu_eco1_DIR)/patch.stamp
 	mkdir -p $(@D)
 	$(PYTHON) scripts/eco_netlist.py --mode $(ECO_MODE) --top tattler_cu --start $(tattler_cu_DIR)/final/tattler_cu.v \
 		--new $(tattler_cu_eco1_DIR)/synth/tattler_cu_eco1.v $(foreach lib,$(call slow_libs,tattler_cu),--lib $(lib)) \
@@ -90,17 +95,17 @@ endef
 # after the change (metal mode)
 tattler_cu_eco1-eco: $(tattler_cu_eco1_RESULTS)/5_route.odb
 
-$(tattler_cu_eco1_DIR)/eco.stamp: FORCE
-	$(STAMP) $@ $(wildcard flow/tattler_cu_eco1/*.tcl) flow/tattler_cu_eco1/config.mk \
+$(tattler_cu_eco1_DIR)/eco.stamp: $(tattler_cu_eco1_DIR)/eco/edits.tcl $(tattler_cu_DIR)/final/tattler_cu.gds FORCE
+	$(STAMP) $@ $(wildcard flow/tattler_cu_eco1/*.tcl) flow/tattler_cu_eco1/config.mk $< \
+		$(tattler_cu_RESULTS)/6_final.odb $(tattler_cu_RESULTS)/6_final.sdc \
 		--setting "MODE=$(ECO_MODE)" --setting "MARGIN=$(ECO_SLACK_MARGIN)"
 
-$(tattler_cu_eco1_RESULTS)/5_route.odb: $(tattler_cu_eco1_DIR)/eco/edits.tcl $(tattler_cu_RESULTS)/6_final.odb \
-		$(tattler_cu_eco1_DIR)/eco.stamp
+$(tattler_cu_eco1_RESULTS)/5_route.odb: $(tattler_cu_eco1_DIR)/eco.stamp
 	mkdir -p $(@D)
 	rm -f $(tattler_cu_eco1_DIR)/eco/timing_*.log
 	$(call orfs,tattler_cu_eco1) run RUN_SCRIPT=$(CURDIR)/flow/tattler_cu_eco1/eco.tcl ECO_MODE=$(ECO_MODE) \
-		ECO_START_DB=$(tattler_cu_RESULTS)/6_final.odb ECO_EDITS=$< ECO_DIR=$(tattler_cu_eco1_DIR)/eco \
-		ECO_OUT_DB=$(@D)/5_route.tmp.odb RUN_LOG_NAME_STEM=eco > $(tattler_cu_eco1_DIR)/eco/eco.log 2>&1 \
+		ECO_START_DB=$(tattler_cu_RESULTS)/6_final.odb ECO_EDITS=$(tattler_cu_eco1_DIR)/eco/edits.tcl \
+		ECO_DIR=$(tattler_cu_eco1_DIR)/eco ECO_OUT_DB=$(@D)/5_route.tmp.odb RUN_LOG_NAME_STEM=eco > $(tattler_cu_eco1_DIR)/eco/eco.log 2>&1 \
 		|| { tail -30 $(tattler_cu_eco1_DIR)/eco/eco.log; exit 1; }
 	$(if $(filter metal,$(ECO_MODE)),$(call eco_timing,start,$(tattler_cu_RESULTS)/6_final.odb,$(tattler_cu_eco1_DIR)/eco/start.spef))
 	$(if $(filter metal,$(ECO_MODE)),$(call eco_timing,eco,$(@D)/5_route.tmp.odb,$(tattler_cu_eco1_DIR)/eco/eco.spef))
