@@ -15,9 +15,11 @@ export LEVEL_SDC_FILE = $(SDC_FILE)
 export SCAN_EN_FREE = 1
 
 # Partition views: the partition's own once written, else an abstract and a
-# timing model of its placed database (level.mk passes the folder)
-PARTITION_VIEWS ?= $(PROJECT_BUILD)/cu_simd/views
-PARTITION_LEF = $(firstword $(wildcard $(PARTITION_VIEWS)/cu_simd.lef) \
+# timing model of its placed database (level.mk passes the folder). A speed
+# grade names its own partition level.
+PARTITION_LEVEL ?= cu_simd
+PARTITION_VIEWS ?= $(PROJECT_BUILD)/$(PARTITION_LEVEL)/views
+PARTITION_LEF = $(firstword $(wildcard $(PARTITION_VIEWS)/$(PARTITION_LEVEL).lef) \
 	$(PROJECT_BUILD)/tattler_cu/partition/cu_simd.lef)
 
 # Corners and views
@@ -26,8 +28,8 @@ export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
 	$(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PARTITION_VIEWS)/cu_simd_slow.lib)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PARTITION_VIEWS)/cu_simd_fast.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PARTITION_VIEWS)/$(PARTITION_LEVEL)_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(wildcard $(PARTITION_VIEWS)/$(PARTITION_LEVEL)_fast.lib)
 
 # Floorplan: partitions in a 2 x 2 arrangement around a north-south spine
 export NORTH_SOUTH_CHANNEL = 10.8
@@ -92,7 +94,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_report.tcl
 
 # GDS: the partition's own layout once it is streamed. The SRAMs have no
 # layout, and sign-off takes them as black boxes.
-PARTITION_GDS = $(wildcard $(PROJECT_BUILD)/cu_simd/final/cu_simd.gds)
+PARTITION_GDS = $(wildcard $(PROJECT_BUILD)/$(PARTITION_LEVEL)/final/$(PARTITION_LEVEL).gds)
 export ADDITIONAL_GDS = $(PARTITION_GDS)
 export GDS_ALLOW_EMPTY = fakeram.*$(if $(PARTITION_GDS),,|cu_simd)
 

@@ -2,7 +2,7 @@
 
 # The changed RTL and bench are a patched copy of the released sources
 tattler_cu_eco1_SOURCE = $(REAL_BUILD)/tattler_cu_eco1/source
-tattler_cu_eco1_PATCHES = $(sort $(wildcard eco/*.patch))
+tattler_cu_eco1_PATCHES = $(sort $(wildcard eco/wake_latency_*.patch))
 tattler_cu_eco1_TOP = tattler_cu
 tattler_cu_eco1_RTL = $(addprefix $(tattler_cu_eco1_SOURCE)/,$(tattler_cu_RTL))
 tattler_cu_eco1_SDC = $(tattler_cu_SDC)
