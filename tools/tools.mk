@@ -28,7 +28,7 @@ define run_synthesis
 	SYNTH_TOP=$(or $($(1)_TOP),$(1)) SYNTH_NAME=$(1) SYNTH_OUT=$(2) SYNTH_THREADS=$(NUM_CORES) \
 	SYNTH_EFFORT=$($(1)_EFFORT) SYNTH_RTL="$($(1)_RTL)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
 	SYNTH_LIBS="$(call slow_libs,$(1))" SYNTH_LEFS="$(call level_lefs,$(1))" \
-	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$($(1)_SDC) SIGNOFF_MODE=func \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_SDC=$($(1)_SDC) SIGNOFF_MODE=func $($(1)_ENV) \
 	TMPDIR=/tmp $(SYNTH_EXE) --run-record $(2)/run.json $(call synthesis_script,$(1)) > $(2)/synth.log 2>&1 \
 		|| { tail -30 $(2)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(2)/synth.log | tee $(2)/summary.txt
@@ -87,7 +87,7 @@ define write_views
 	VIEW_CORNER=$(2) VIEW_DESIGN=$(1) VIEW_DIR=$($(1)_DIR)/views VIEW_DB=$($(1)_RESULTS)/6_final.odb \
 	VIEW_SPEF=$($(1)_DIR)/final/$(1).spef VIEW_SDC=$($(1)_DIR)/views/$(1).sdc \
 	VIEW_LIBS="$(subst _slow.lib,_$(2).lib,$(subst _SS_,_$(call corner_tag,$(2))_,$(call slow_libs,$(1))))" \
-	VIEW_ABSTRACT=$(if $(filter slow,$(2)),1,0) TMPDIR=/tmp \
+	VIEW_ABSTRACT=$(if $(filter slow,$(2)),1,0) TMPDIR=/tmp $($(1)_ENV) \
 		$(PNR_EXE) -exit -no_splash -threads $(NUM_CORES) flow/common/views.tcl > $($(1)_DIR)/views/$(2).log 2>&1 \
 		|| { tail -20 $($(1)_DIR)/views/$(2).log; exit 1; }
 	grep -E "^views:" $($(1)_DIR)/views/$(2).log
