@@ -408,3 +408,129 @@ case.
      - The partition gets about 1% spares, sized so that its utilization
        rises by no more than about 0.3 points, and is laid out again.
      - The floorplan figures check and the partition's sign-off
+
+900 MHz speed grade
+-------------------
+
+Release 1.3 adds a 900 MHz grade of the block (``cu_simd_900`` and
+``tattler_cu_900``) in the slot of the 800 MHz grade, with the wake decode of
+ECO 1. The grade was worked through at 1.110 ns against its locked limits and
+the records of release 1.2. The worst paths of R17 were taken at 1.110 ns
+with their delays unchanged, so every setup slack in ``func`` falls by exactly 1,250 - 1,110
+= 140 ps, port paths included, because the functional port budgets count from
+the mean clock arrival and stay in picoseconds.
+
+Idle power, static IR drop, the shift mode, and the periods, modes and goals
+of the locked limits gave no failing case. The idle share of 12.2% (R15) does
+not rise with the clock alone, because leakage, the part that does not scale,
+weighs more in idle than at full load. With all power scaled by 1.25 / 1.11 =
+1.126, which overstates it because leakage does not scale, the IR drops of R15
+become 0.60% of 1.5% in the partition and 0.63% of 1.0% at the top on VSS,
+and 0.96% VDD and 1.23% VSS summed against 2.5%. Shift mode keeps its 10 ns
+and its slack of R17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - At 1.110 ns the partition's worst path of R17,
+       ``u_collector.operand_a[23]`` to ``u_fma.s1_sticky``, reads 50.6 -
+       140 = -89.4 ps, and ``operand_b[61]`` to ``u_fma.s1_sum[22]`` reads
+       62.1 - 140 = -77.9 ps. The fix that the first path suggests is to
+       register the 24 shifted-out addend bits and reduce them in stage 2,
+       ahead of the select of the incremented sum. Made in the shared RTL,
+       that edit lays out the released 800 MHz partition again. In R15 a new
+       partition layout alone moved the top's synthesis from 21,114 to 21,206
+       cells and its worst setup from +212.1 to +111.4 ps (100.7 ps). It
+       would also change the GDS of R17 and give ``tattler_cu_eco1`` new base
+       layers under its frozen start.
+     - Serious
+     - An RTL change that only the grade needs is a patch
+       ``eco/grade_900_*.patch``, applied to the grade's copy under
+       ``build/`` after the ECO 1 patch. The frozen RTL, the testbench and
+       the 800 MHz grade's files stay as they are, and ``cu_simd``,
+       ``tattler_cu`` and ``tattler_cu_eco1`` are rebuilt with the GDS of
+       their last release.
+     - The release run's GDS checksums of the three 800 MHz levels against
+       R17, and ``equiv`` and ``bench`` at both grade levels on the patched
+       copy
+   * - G2
+     - A closure step judged at placement, with ideal clocks, misses what
+       the clock tree adds. After the tree the capture clocks of R17's worst
+       setup paths arrive 48 to 51 ps early in the partition and 54 to 62 ps
+       early on the top's ``srst_n`` paths. The register-file advance of
+       85 ps (``MACRO_CLOCK_ADVANCE``) and the port registers' 20 ps
+       (``PORT_CLOCK_ADVANCE``) exist only there, and hold at FF is
+       repaired and timed only there. A step that reaches 0 ps at placement
+       can therefore be about 50 to 60 ps short at sign-off. R15's +76.4 ps
+       for the top's worst path, against +111.4 ps at sign-off, does not
+       measure this. It was read on the routed database, tree included,
+       with placement parasitics, so it shows only that the parasitic
+       estimate was 35 ps pessimistic there.
+     - Serious
+     - Each step is judged after the clock tree, with the SDC read again at
+       the tree's mean arrival, setup at SS and hold at FF. A step judged
+       at placement must leave 50 ps in the partition and 65 ps at the top.
+       The 50 ps covers the 48 ps of the partition's worst path but not the
+       51 ps of ``s1_sum[22]``, so the post-tree figure decides.
+     - Each closure trial's post-tree setup at SS and hold at FF in its run
+       record
+   * - G3
+     - The top fails on more than one ``srst_n`` path. At 1.110 ns
+       ``u_load.credit_due[5]`` reads 111.4 - 140 = -28.6 ps,
+       ``u_store.head[155]`` 125.4 - 140 = -14.6 ps and ``u_store.head[157]``
+       125.6 - 140 = -14.4 ps (R17). Release 1.1's worst top path (op queue
+       into issue, +212.1 ps) would read +72.1 ps, so a count taken from it
+       finds none of them. The
+       records list three endpoints per check, so the number of ``srst_n``
+       endpoints below +140 ps is not known. The 560 ps budget of ``srst_n``
+       stands in the SDC and also in the top's own sign-off configuration,
+       which is not locked, but not in the 800 MHz grade's locked limits,
+       whose port entries cover only ``disp_*``, ``cmp_*``, ``ld_*``,
+       ``st_*`` and ``pm_*``. Lowering it to 530 ps in both files would close
+       ``credit_due`` with +1.4 ps and no check failing. ``srst_n`` acts in
+       the cycle in which it arrives, so it cannot take a register stage.
+     - Serious
+     - Every ``srst_n`` endpoint below +140 ps at 1.25 ns belongs to the
+       grade's closure, and the paths close by placement, sizing and Vt.
+       The grade's locked limits hold ``srst_n`` at 560 ps.
+     - The port budget check of ``sdc`` on ``srst_n`` against the grade's
+       locked limits, and ``slack`` (setup at SS) on ``tattler_cu_900``
+   * - G4
+     - Minor points. SLVT over the CU alone would let a partition reach 40%
+       while the CU reads 0.40 x 4 x 16,318 / 93,584 = 27.9% (R15's placed
+       cells). Figures simulated at 1.25 ns would be 800 MHz figures for
+       power, the idle share and IR. The unpatched testbench expects 2 + 4 +
+       20 = 26 cycles from dispatch to the first ``cmp_done`` after a wake,
+       where the patched top gives 24, and the partition's sign-off runs the
+       top-level testbench around it. The crossing bound of one period and
+       the port-register window of 5% shrink to 1,110 ps and 55.5 ps. The
+       scan ports get a fifth of the period in ``func`` from the shared SDC,
+       which is 222 ps at 1.110 ns, while the 800 MHz top's configuration
+       asks 250 ps, so ``sdc`` fails if the grade copies that entry. The
+       locked die area is only a maximum, so it does not hold the slot. The
+       utilization rule allows 3 points either side of 52%, so it would pass
+       a partition grown to 54%, and with the buffers that the layout flow
+       adds by name R15 already reads 53.3%.
+     - Minor
+     - SLVT is held to 32% at each level and over the CU. Every simulation
+       of the grade runs at 1.110 ns (``+period_ns=1.110``), which the 1 ps
+       resolution of the testbench represents exactly. The grade takes both
+       ECO 1 patches, and its partition's testbench runs the patched top.
+       The grade's configurations give the scan ports a fifth of the period
+       and freeze ports, pins, pin order and outline against the 800 MHz
+       grade's routed layouts. Closure may grow the partition to 53.0% of its
+       core on the floorplan figures check's main figure (52.3% in R15), and
+       a larger need comes back to this table. *Tattler-CU specification*
+       ("900 MHz speed grade") states each figure.
+     - The SLVT share check at each level, ``bench_wake_op_cycles`` (24)
+       in ``goals``, ``constrained`` and the recorded ``max_delays_ns``
+       (1.11) on the crossing, ``clocks`` on the window, ``sdc`` on the scan
+       ports, ``frozen`` at both grade levels, and the floorplan figures
+       check's utilization in each trial's record

@@ -7,7 +7,8 @@ partitions of two FP32/INT32 lanes each. It writes returned load data into the
 register files and sends store data and load requests toward the memory
 pipeline. The block is built on ASAP7 for 800 MHz with 36 SRAM macros, and
 the GPU places 96 copies of it. Its routed layout holds 93,641 placed cells
-(R10), against an early estimate of about 110,000.
+(R10), against an early estimate of about 110,000. Release 1.3 adds a 900 MHz
+grade in the same slot (see "900 MHz speed grade").
 
 Everything that can be seen at the ports is specified in *Tattler-CU
 interface*. This specification describes how the design behind those ports is
@@ -846,6 +847,247 @@ pure conflict-free ``FMA`` stream with no loads or stores. A sustained design
 reads exactly 8,000, and a single lost cadence reads less (7,984 in a window of
 125 cadences). The run prints ``FIGURE fmas_per_kcycle``, which sign-off takes
 as the figure ``bench_fmas_per_kcycle`` against the specification's goal.
+
+900 MHz speed grade
+-------------------
+
+Release 1.3 adds a 900 MHz grade of the block for a GPU part that runs its
+compute units faster. It fits the slot of the 800 MHz grade on the chip, so
+either grade can be placed there. The grade has two levels of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Built from
+   * - ``cu_simd_900``
+     - ``cu_simd``
+     - ``u_simd0`` to ``u_simd3`` of ``tattler_cu_900``, hardened once
+     - The frozen partition RTL and any grade patch
+   * - ``tattler_cu_900``
+     - ``tattler_cu``
+     - one
+     - The frozen top RTL with the wake decode of ECO 1 and any grade patch
+
+Both levels are built from copies of the RTL and the testbench under
+``build/``. Both patches of ECO 1 in ``eco/``, the RTL one and the bench
+one, are applied to the copies, so the grade has a wake latency of 2 cycles,
+and its testbench expects the first op after a wake 24 cycles after
+dispatch. A change that only the grade needs is a patch
+``eco/grade_900_*.patch``, applied to the copy after the ECO 1 patch. The
+frozen RTL, the testbench and the files of the 800 MHz grade stay as they
+are, and ``cu_simd``, ``tattler_cu`` and ``tattler_cu_eco1`` are rebuilt
+with the GDS of their last release.
+
+The grade keeps everything that the chip sees of the slot. That covers the
+outlines and their orientation (94.176 x 116.64 um and 276.912 x 244.35 um,
+the west partitions R0 and the east ones MY), the ports and their names, the
+pin sides, the pin order and the top's pin positions, the four placements of
+the partition, the 36 macros and their shapes, and the spare plan of both
+levels (see "Spare cells"). The locked die area is only a maximum, so the
+grade's sign-off configurations freeze the ports, pins, pin order and
+outline against the 800 MHz grade's routed layouts. Both grades use the same
+constraint files, clocks, modes and port names, the same 38 ps of setup and
+8 ps of hold uncertainty, the 5% derates and the SRAMs' 10% derate. Scan
+shift stays at 10 ns, and ``refclk`` at 10 ns. The targets of throughput,
+SLVT share, idle power and IR drop are unchanged, and SLVT is held to 32% at
+each level as well as over the CU.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz grade
+     - 900 MHz grade
+   * - ``sclk`` in ``func``
+     - 1.25 ns
+     - 1.110 ns (900.9 MHz)
+   * - Wake latency, and dispatch to ``cmp_done`` of the first op after a
+       wake
+     - 4 and 26 cycles (``tattler_cu``), 2 and 24 cycles
+       (``tattler_cu_eco1``)
+     - 2 and 24 cycles
+   * - Bound on the idle flag's crossing from ``sclk`` to ``refclk``
+     - 1,250 ps
+     - 1,110 ps
+   * - Port registers' window around the mean clock arrival
+     - 62.5 ps
+     - 55.5 ps
+   * - Budget of the ``sclk`` scan ports in ``func``
+     - 250 ps
+     - 222 ps
+   * - ``srst_n`` budget in the locked limits
+     - none (560 ps in the SDC and the configuration)
+     - 560 ps
+   * - Power taken for each ``fakeram7_128x64`` and ``fakeram7_64x256``
+     - 2.29 and 4.5 mW
+     - 2.58 and 5.07 mW
+   * - Utilization of the partition's core
+     - 52.3% (R15)
+     - at most 53.0%
+
+The constraint files read the functional ``sclk`` period in ps from the
+environment variable ``SCLK_FUNC_PERIOD``, which is 1250 unless set. The
+grade's flow and its sign-off configurations (``signoff/cu_simd_900.toml``
+and ``signoff/tattler_cu_900.toml``) set it to 1110 as a mode variable, so
+every exception and budget is the same text in both grades. You run the
+testbench of the grade with ``+period_ns=1.110``. Every simulation of the
+grade, the testbench, the workload power and the idle-power comparison
+included, runs at 1.110 ns, so that its power figures are those of
+900 MHz. The period is 1.110 ns rather than 1 / 0.9 GHz because the
+testbench's 1 ps resolution represents it and its half (555 ps) exactly.
+
+Timing budgets at 1.110 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the 38 ps of setup uncertainty each ``sclk`` cycle has 1,110 - 38 =
+1,072 ps, which is 140 ps less than at 1.25 ns.
+
+The register-file read cycle keeps 1,072 - 240 = 832 ps after the SRAM's
+derated 240 ps from clock to output. With the early SRAM clock's 40 ps and
+the collector's setup of about 35 ps, as in "Budgets", 832 + 40 - 35 = 837 ps
+remain for the half select, bank select, literal select and wiring, against
+977 ps at 1.25 ns. The partition's tree is built with an advance of 85 ps at
+SS on the register-file clocks, so the read side gains 45 ps more after the
+tree, which this budget does not count. These figures rest on the
+typical-only SRAM view and are estimates.
+
+An FMA stage can hold (1,072 - 100 - 35) / 1.05 = about 892 ps of logic,
+from the formula of "Budgets", against 1,025 ps at 1.25 ns.
+
+The port budgets stay in picoseconds, because the neighbours' clock to
+output and their wire delay do not shrink with the period. Every ``sclk``
+port path therefore loses 140 ps of its internal time, the period less the
+budget. The 38 ps of uncertainty and the register's own clock to output or
+setup still come out of that time. The scan ports are the exception, because
+their budget is a fifth of the period, 1,110 / 5 = 222 ps in ``func``.
+
+.. list-table:: Internal time of the port paths
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Internal time at 1.25 ns
+     - Internal time at 1.110 ns
+   * - ``disp_*``, ``srst_n``
+     - ``sclk``
+     - 560 ps
+     - 690 ps
+     - 1,110 - 560 = 550 ps
+   * - ``ld_*``, ``st_*``
+     - ``sclk``
+     - 625 ps
+     - 625 ps
+     - 1,110 - 625 = 485 ps
+   * - ``cmp_*``
+     - ``sclk``
+     - 500 ps
+     - 750 ps
+     - 1,110 - 500 = 610 ps
+   * - ``scan_in[26:0]``, ``scan_out[26:0]`` in ``func``
+     - ``sclk``
+     - a fifth of the period, 250 and 222 ps
+     - 1,000 ps
+     - 1,110 - 222 = 888 ps
+   * - Partition ports
+     - ``sclk``
+     - 700 ps
+     - 550 ps
+     - 1,110 - 700 = 410 ps
+   * - ``refrst_n``, ``pm_*``
+     - ``refclk``
+     - 4 ns
+     - 6 ns
+     - 6 ns
+
+Sign-off allows a register on a port path 5% of the period from the mean
+clock arrival, which is 0.05 x 1,110 = 55.5 ps. The port registers of
+release 1.2 lie within 24.0 ps of it at the top and 5.7 ps in the partition
+(R15). The idle flag's path into the ``refclk`` synchronizer is bounded by
+one ``sclk`` period, 1,110 ps.
+
+At these budgets the layouts of release 1.2 miss setup in the first FMA
+stage and on the top's ``srst_n`` paths. *Tattler-CU design review* ("900 MHz
+speed grade") gives the figures.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+A macro's energy per access is fixed, so its power scales with the clock by
+1.25 / 1.11 = 1.126. The budgets of "Power grid and IR drop" become
+1.8 x 1.25 / 1.11 = 2.03 mW for each ``fakeram7_128x64`` and
+4.5 x 1.25 / 1.11 = 5.07 mW for each ``fakeram7_64x256``. The typical views
+gave 2.29 and 2.28 mW at 1.25 ns, so they give about 2.29 x 1.126 = 2.58 mW
+and 2.28 x 1.126 = 2.57 mW at 1.110 ns. Sign-off and the IR analysis take the
+larger of view and budget for each macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Budget
+     - Typical view
+     - Taken
+   * - ``fakeram7_128x64``
+     - 34
+     - 2.03 mW
+     - about 2.58 mW
+     - 2.58 mW, the view
+   * - ``fakeram7_64x256``
+     - 2
+     - 5.07 mW
+     - about 2.57 mW
+     - 5.07 mW, the view and 5.07 - 2.57 = 2.50 mW that the top's
+       configuration adds
+
+The 36 macros are thus taken at 34 x 2.58 + 2 x 5.07 = 97.86 mW, against a
+budget of 70.2 x 1.126 = 79.05 mW. The IR-drop shares of 1.5% for the
+partition and 1.0% for the top, 2.5% a rail in all, are unchanged.
+
+Utilization
+~~~~~~~~~~~
+
+Closure may add cell area up to 53.0% of the partition's core at the frozen
+outline. The core is 89.856 x 112.32 um = 10,093 um2, so the bound is
+0.530 x 10,093 = 5,349 um2 of cells, taps and macros. Release 1.2 fills 2,389 + 2,889 = 5,278 um2
+(52.3%, R15), so about 71 um2 remain for sizing and any grade patch. The
+figure is the floorplan figures check's, which leaves out the buffers that
+the layout flow adds by name. With those buffers R15 reads 53.3%. A need
+beyond 53.0% is a floorplan question for the design review.
+
+Closure
+~~~~~~~
+
+The grade is closed in this order:
+
+#. Synthesis against the 1.110 ns clock.
+#. Vt selection on the failing cones. The SLVT cells' leakage counts in the
+   idle share.
+#. Sizing and placement, first of the FMA stages.
+#. Clock advances and useful skew, where a timing report shows the need.
+
+Each step is judged after the clock tree, with the SDC read again at the
+tree's mean arrival, for setup at SS and hold at FF. Once the tree is built
+the worst paths of release 1.2 capture 48 to 62 ps early (R17), and the
+register-file and port advances of 85 and 20 ps exist only there. A step
+judged at placement must leave at least 50 ps of setup in the partition and
+65 ps at the top.
+
+``srst_n`` acts in the cycle in which it arrives, because no port accepts a
+transfer during reset, so it cannot take a register stage. Its paths close by
+placement, sizing and Vt.
+
+The 7 cycles from read to write-back fix the FMA's registers. The cycle from
+edge 6 to 7 carries only the transport to the bank and the write multiplexer,
+though, so logic can move between the FMA's stages and into that cycle without
+moving the write-back. An RTL change for the grade needs a reason from a
+timing report after the clock tree. It must keep the behaviour at every port
+cycle for cycle, so that the testbench passes unchanged, and it is made as a
+grade patch in ``eco/``.
 
 One-lane variant
 ----------------
