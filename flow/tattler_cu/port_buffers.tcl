@@ -23,3 +23,24 @@ foreach port [$block getBTerms] {
     incr count
 }
 puts "port buffers: $count inputs buffered again"
+
+# Keep every port buffer through timing repair, whose buffer removal can take
+# one away after this step (st_ready in one layout)
+set kept 0
+foreach port [$block getBTerms] {
+    if {[$port getName] in $clocks || [$port getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set net [$port getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && ([$port getIoType] eq "INPUT" || [$pin isOutputSignal])} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "port buffers: $kept buffers kept"
