@@ -141,6 +141,39 @@ def test_top_bad_case_fails_its_rules():
     assert "chain 20 ends on u_idle_status.u_idle_sync.meta" in verdicts["synchronizer_ends"][1]
 
 
+# A supply strap run past the die's west edge, and a via of the DEF's own
+# rule set on a rail at the die's south edge
+STRAP_EDGES = ("+ ROUTED M6 288 + SHAPE STRIPE ( 2160 47000 ) ( 62100 47000 )",
+               "+ ROUTED M6 288 + SHAPE STRIPE ( -9 47000 ) ( 62100 47000 )")
+EDGE_VIA = ("NEW M1 18 + SHAPE FOLLOWPIN ( 51246 2430 ) ( 62100 2430 ) ;",
+            "NEW M1 18 + SHAPE FOLLOWPIN ( 51246 2430 ) ( 62100 2430 )\n"
+            "      NEW M2 18 + SHAPE FOLLOWPIN ( 51246 0 ) ( 62100 0 ) via1_edge ;")
+EDGE_VIAS = ("SPECIALNETS 2 ;",
+             "VIAS 1 ;\n    - via1_edge + VIARULE M2_M1widePWR0p864 + CUTSIZE 18 18 + LAYERS M1 V1 M2 "
+             "+ CUTSPACING 36 36 + ENCLOSURE 0 0 0 0 + ROWCOL 1 2 ;\nEND VIAS\nSPECIALNETS 2 ;")
+
+
+def test_shapes_past_the_die_fail(tmp_path):
+    text = (CASES / "good.def").read_text()
+    for old, new in (STRAP_EDGES, EDGE_VIA, EDGE_VIAS):
+        assert old in text, f"case has no '{old}'"
+        text = text.replace(old, new, 1)
+    case = tmp_path / "edges.def"
+    case.write_text(text)
+    result, verdicts = run(case, spares={})
+    assert result.returncode == 1
+    assert failures(verdicts) == {"die_shapes"}
+    detail = verdicts["die_shapes"][1]
+    assert "M2 2 (up to 9 nm)" in detail and "M6 1 (up to 9 nm)" in detail, detail
+    assert "M1 1 (up to 9 nm)" in detail and "V1 1 (up to 9 nm)" in detail, detail
+
+
+def test_good_case_keeps_shapes_inside():
+    result, verdicts = run(CASES / "good.def", spares={})
+    assert verdicts["die_shapes"][0] == "PASS"
+    assert "supply wires" in verdicts["die_shapes"][1]
+
+
 def test_not_applicable_rule_is_printed():
     reason = "the chains are stitched after global placement"
     result, verdicts = run(CASES / "bad.def", "--not-applicable", f"scan_chains={reason}", spares={})
