@@ -50,7 +50,7 @@ level_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$($(1)_DIR)/orfs FLOW_VARIANT=base \
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) ASAP7_USE_VT="$($(1)_VT)" \
-	SDC_FILE=$(abspath $($(1)_SDC)) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS)
+	SDC_FILE=$(abspath $($(1)_SDC)) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_TOOL_VARS) $($(1)_ENV)
 
 # A picture of a routed level, from its DEF
 define layout_picture
@@ -62,8 +62,9 @@ endef
 # each stamp holds their digests and is rewritten only when these differ.
 # A level's level.mk sets NAME_RTL, NAME_SDC, NAME_MACROS, NAME_VT,
 # NAME_EFFORT and NAME_CLOCKS, optionally NAME_BLACKBOXES, NAME_EXTRA_LIBS,
-# NAME_EXTRA_LEFS, NAME_SYNTH_SCRIPT, NAME_DONT_USE_FILE and NAME_EARLY, and
-# then calls LEVEL_RULES with NAME.
+# NAME_EXTRA_LEFS, NAME_SYNTH_SCRIPT, NAME_DONT_USE_FILE, NAME_EARLY and
+# NAME_ENV (variables that every tool reading the level's constraints gets,
+# such as a speed grade's period), and then calls LEVEL_RULES with NAME.
 define LEVEL_RULES
 $(1)_DIR := $(REAL_BUILD)/$(1)
 $(1)_RESULTS := $(REAL_BUILD)/$(1)/orfs/results/asap7/$(1)/base
@@ -77,7 +78,7 @@ $(1)_ROUTE_FILES ?= flow/$(1)/config.mk $(wildcard flow/$(1)/*route*.tcl)
 $(1)_FINAL_FILES ?= flow/$(1)/config.mk flow/common/final_report.tcl flow/common/gds_pins.py flow/common/picture.tcl
 $(1)_VIEW_FILES ?= flow/common/views.tcl tools/tools.mk $($(1)_SDC) $(PLATFORM_DIR)/MANIFEST
 $(1)_CHECK_FILES ?= flow/common/check_layout.tcl $($(1)_SDC)
-$(1)_SETTINGS = --setting "VT=$($(1)_VT)" --setting "DONT_USE=$(FLOW_DONT_USE)"
+$(1)_SETTINGS = --setting "VT=$($(1)_VT)" --setting "DONT_USE=$(FLOW_DONT_USE)" $(if $($(1)_ENV),--setting "ENV=$($(1)_ENV)")
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-checks $(1)-equivalence $(1)-ci \
 	$(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-views
@@ -207,6 +208,13 @@ spares-final-$(1): $$($(1)_DIR)/final/$(1).gds $$($$($(1)_SPARES_FROM)_DIR)/gp_c
 	$(PYTHON) scripts/check_spares_final.py --placed $$($$($(1)_SPARES_FROM)_DIR)/gp_checks/$$($(1)_SPARES_FROM).def \
 		--final $$($(1)_DIR)/final/$(1).def
 
+# Every shape of the final layout and of the level's abstract inside the die
+.PHONY: die-shapes-$(1)
+die-shapes-$(1): $$($(1)_DIR)/views/$(1).lef
+	$(PYTHON) scripts/check_die_shapes.py --def $$($(1)_DIR)/final/$(1).def \
+		$$(foreach lef,$$(call level_lefs,$(1)),--lef $$(lef)) --gds $$($(1)_DIR)/final/$(1).gds \
+		--abstract $$< --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyp
+
 # Spare mix from the synthesized netlist's control logic, written into the
 # level's flow folder and committed
 .PHONY: spare-plan-$(1)
@@ -254,6 +262,8 @@ endef
 include flow/cu_simd/level.mk
 -include flow/tattler_cu/level.mk
 -include flow/tattler_cu_eco1/level.mk
+-include flow/cu_simd_900/level.mk
+-include flow/tattler_cu_900/level.mk
 
 synth: cu_simd-synth
 floorplan: cu_simd-floorplan
@@ -306,12 +316,13 @@ own-checks-tattler_cu_eco1:
 		--work-dir $(REAL_BUILD)/own/tattler_cu_eco1 --log-dir $(REAL_BUILD)/own/tattler_cu_eco1/logs
 
 # Sign-off of every level, partition first, then the own checks, with the
-# spares of each final layout checked against their placement
+# spares of each final layout checked against their placement and every
+# shape checked inside the die
 signoff:
-	$(MAKE) signoff-cu_simd cu_simd-views spares-final-cu_simd
-	$(MAKE) signoff-tattler_cu spares-final-tattler_cu
+	$(MAKE) signoff-cu_simd cu_simd-views spares-final-cu_simd die-shapes-cu_simd
+	$(MAKE) signoff-tattler_cu spares-final-tattler_cu die-shapes-tattler_cu
 	$(MAKE) own-checks
-	$(MAKE) signoff-tattler_cu_eco1 spares-final-tattler_cu_eco1
+	$(MAKE) signoff-tattler_cu_eco1 spares-final-tattler_cu_eco1 die-shapes-tattler_cu_eco1
 	$(MAKE) own-checks-tattler_cu_eco1
 
 # Hand-off views of each level under build/views, taken or written from
@@ -327,7 +338,7 @@ corner_view = $(if $(filter TT,$(1)),typical,$(if $(filter FF,$(1)),fast,slow))
 corner_libs = $(subst _slow.lib,_$(call corner_view,$(2)).lib,$(subst _SS_,_$(2)_,$(call slow_libs,$(1))))
 
 # Hand-off files of level $(1) loaded at the corners $(2)
-handoff_env = HANDOFF_DESIGN=$(1) HANDOFF_TOP=$(or $($(1)_TOP),$(1)) HANDOFF_CORNERS="$(2)" HANDOFF_NETLIST=$(REAL_BUILD)/views/$(1)/$(1).v \
+handoff_env = $($(1)_ENV) HANDOFF_DESIGN=$(1) HANDOFF_TOP=$(or $($(1)_TOP),$(1)) HANDOFF_CORNERS="$(2)" HANDOFF_NETLIST=$(REAL_BUILD)/views/$(1)/$(1).v \
 	HANDOFF_LEFS="$(call level_lefs,$(1))" \
 	$(foreach corner,$(2),HANDOFF_LIBS_$(corner)="$(call corner_libs,$(1),$(corner))" \
 		HANDOFF_SPEF_$(corner)=$(REAL_BUILD)/views/$(1)/$(1)_$(corner).spef)

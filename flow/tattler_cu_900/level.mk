@@ -1,0 +1,29 @@
+# Top level build settings, 900 MHz grade
+
+tattler_cu_900_TOP = tattler_cu
+tattler_cu_900_RTL = $(addprefix $(grade_900_SOURCE)/,$(tattler_cu_RTL))
+tattler_cu_900_SDC = $(tattler_cu_SDC)
+tattler_cu_900_ENV = $(grade_900_ENV)
+tattler_cu_900_MACROS = $(tattler_cu_MACROS)
+tattler_cu_900_VT = $(tattler_cu_VT)
+tattler_cu_900_EFFORT = $(tattler_cu_EFFORT)
+tattler_cu_900_CLOCKS = $(tattler_cu_CLOCKS)
+tattler_cu_900_SYNTH_SCRIPT = $(tattler_cu_SYNTH_SCRIPT)
+tattler_cu_900_SPARE_ARGS = $(tattler_cu_SPARE_ARGS)
+
+# The grade's partition, from its own routed views alone
+tattler_cu_900_PARTITION_VIEWS = $(REAL_BUILD)/cu_simd_900/views
+tattler_cu_900_EXTRA_LEFS = $(tattler_cu_900_PARTITION_VIEWS)/cu_simd_900.lef
+tattler_cu_900_EXTRA_LIBS = $(tattler_cu_900_PARTITION_VIEWS)/cu_simd_900_slow.lib
+tattler_cu_900_EARLY = $(REAL_BUILD)/tattler_cu_900/synth/tattler_cu_900.v
+
+tattler_cu_900_FLOORPLAN_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_FLOORPLAN_FILES)
+tattler_cu_900_PLACE_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_PLACE_FILES)
+tattler_cu_900_CTS_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_CTS_FILES)
+tattler_cu_900_ROUTE_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_ROUTE_FILES)
+tattler_cu_900_FINAL_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_FINAL_FILES)
+
+$(eval $(call LEVEL_RULES,tattler_cu_900))
+
+$(tattler_cu_900_DIR)/synth.stamp: $(grade_900_SOURCE)/applied $(cu_simd_900_DIR)/views/cu_simd_900.lef
+$(tattler_cu_900_DIR)/floorplan.stamp: $(cu_simd_900_DIR)/views/cu_simd_900.lef
