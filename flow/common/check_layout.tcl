@@ -116,7 +116,7 @@ foreach inst [$block getInsts] {
 close $channel
 
 # Netlists: one as placed, and one without scan outputs for the proof
-set design $::env(DESIGN_NAME)
+set design $::env(DESIGN_NICKNAME)
 write_verilog -remove_cells {TAPCELL*} $out/$design.v
 write_def $out/$design.def
 foreach port [$block getBTerms] {
