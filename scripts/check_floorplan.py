@@ -1368,6 +1368,9 @@ def rule_utilization(check):
     problems = []
     if abs(measured - target) > tolerance:
         problems.append(f"outside {target:g} +/- {tolerance:g}%")
+    ceiling = check.target.get("utilization_max_pct")
+    if ceiling is not None and measured > ceiling:
+        problems.append(f"above the bound of {ceiling:g}%")
     setting = check.config.get("UTILIZATION_TARGET") or check.config.get("CORE_UTILIZATION")
     if setting is not None:
         value = float(setting)
@@ -1377,8 +1380,10 @@ def rule_utilization(check):
     outside = [row for row in check.rows if area(overlap(row, check.core)) != area(row)]
     if outside:
         problems.append(f"{len(outside)} rows outside the core ({check.core_source})")
+    bound = f", at most {ceiling:g}%" if ceiling is not None else ""
     detail = (f"{measured:.1f}% of the {core:.0f} um2 core (cells {cells:.0f} um2, macros {macros:.0f} um2), "
-              f"{grown:.1f}% with {extra_count} cells that the layout flow adds by name (port, repair and hold buffers); target {target:g} +/- {tolerance:g}%")
+              f"{grown:.1f}% with {extra_count} cells that the layout flow adds by name (port, repair and hold buffers); "
+              f"target {target:g} +/- {tolerance:g}%{bound}")
     return not problems, "; ".join(problems + [detail])
 
 
@@ -2193,6 +2198,14 @@ def main():
             rules = tomllib.load(stream)
         if arguments.level not in rules:
             raise Unreadable(f"{arguments.rules}: no targets for level {arguments.level}")
+
+        # A level like another takes that level's targets, with its own on top
+        like = rules[arguments.level].get("like")
+        if like is not None:
+            if like not in rules or "like" in rules[like]:
+                raise Unreadable(f"{arguments.rules}: {arguments.level} is like {like}, which has no targets of its own")
+            rules[arguments.level] = {**rules[like], **{key: value for key, value in rules[arguments.level].items()
+                                                        if key != "like"}}
         names = rules[arguments.level]["rules"]
         waived = {}
         for item in arguments.not_applicable:

@@ -174,6 +174,25 @@ def test_good_case_keeps_shapes_inside():
     assert "supply wires" in verdicts["die_shapes"][1]
 
 
+def test_grade_level_takes_its_base_targets_and_bound(tmp_path):
+    rules = (ROOT / "scripts" / "floorplan_rules.toml").read_text()
+    rules = rules.replace("utilization_max_pct = 53.0", "utilization_max_pct = 51.0")
+    (tmp_path / "rules.toml").write_text(rules)
+    config = tmp_path / "config.mk"
+    config.write_text(LEVELS["cu_simd"][0].read_text().replace("DESIGN_NAME = cu_simd", "DESIGN_NAME = cu_simd_900"))
+    case = tmp_path / "grade.def"
+    case.write_text((CASES / "good.def").read_text().replace("DESIGN cu_simd ;", "DESIGN cu_simd_900 ;"))
+    command = [sys.executable, str(SCRIPT), "--level", "cu_simd_900", "--config", str(config), "--def", str(case),
+               "--rules", str(tmp_path / "rules.toml")]
+    for lef in TECH_LEFS + LEVELS["cu_simd"][1]:
+        command += ["--lef", str(lef)]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=120)
+    lines = {line.split()[1]: line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))}
+    assert lines["utilization"].startswith("FAIL"), result.stdout
+    assert "above the bound of 51%" in lines["utilization"]
+    assert "macro_grid" in lines and "bank_facing" in lines
+
+
 def test_not_applicable_rule_is_printed():
     reason = "the chains are stitched after global placement"
     result, verdicts = run(CASES / "bad.def", "--not-applicable", f"scan_chains={reason}", spares={})
