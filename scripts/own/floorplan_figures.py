@@ -11,10 +11,10 @@ from common import Missing, progress
 
 NAME = "floorplan_figures"
 FLOORPLAN_CHECK = common.ROOT / "scripts" / "check_floorplan.py"
-FIGURES = {"cu_simd": ["utilization"], "tattler_cu": ["aspect_ratio", "partition_channel"]}
+FIGURES = {"cu_simd": ["utilization", "die_shapes"], "tattler_cu": ["aspect_ratio", "partition_channel", "die_shapes"]}
 
 
-def judge(level, def_file, config, platform, lefs):
+def judge(level, figures, def_file, config, platform, lefs):
     """Verdicts of the floorplan check for the figures of one level."""
     command = [sys.executable, str(common.need(FLOORPLAN_CHECK, "floorplan check")), "--level", level,
                "--def", str(common.need(def_file, "DEF")), "--config", str(common.need(config, "flow configuration")),
@@ -31,7 +31,7 @@ def judge(level, def_file, config, platform, lefs):
     if "input" in verdicts and verdicts["input"][0] == "FAIL":
         raise Missing(f"{level}: {verdicts['input'][1]}")
     found = {}
-    for rule in FIGURES[level]:
+    for rule in figures:
         if rule not in verdicts:
             raise Missing(f"{level}: the floorplan check gave no verdict on {rule} (exit {result.returncode})")
         found[rule] = verdicts[rule]
@@ -48,16 +48,19 @@ def main():
                         help="LEF instead of the platform's and the configuration's, repeatable")
     parser.add_argument("--top-lef", type=Path, action="append", default=[])
     parser.add_argument("--platform", type=Path, default=common.BUILD / "platform" / "asap7")
+    parser.add_argument("--partition-level", default="cu_simd", help="the floorplan check's level of the partition")
+    parser.add_argument("--top-level", default="tattler_cu")
     arguments = common.absolute(parser.parse_args())
 
     def body():
         if not arguments.platform.is_dir():
             raise Missing(f"missing platform folder {common.shown(arguments.platform)} (make platform)")
         results = {}
-        levels = (("cu_simd", arguments.partition_def, arguments.partition_config, arguments.partition_lef),
-                  ("tattler_cu", arguments.top_def, arguments.top_config, arguments.top_lef))
-        for level, def_file, config, lefs in levels:
-            for rule, (word, detail) in judge(level, def_file, config, arguments.platform, lefs).items():
+        levels = ((arguments.partition_level, FIGURES["cu_simd"], arguments.partition_def, arguments.partition_config,
+                   arguments.partition_lef),
+                  (arguments.top_level, FIGURES["tattler_cu"], arguments.top_def, arguments.top_config, arguments.top_lef))
+        for level, figures, def_file, config, lefs in levels:
+            for rule, (word, detail) in judge(level, figures, def_file, config, arguments.platform, lefs).items():
                 progress(NAME, f"{level} {rule}: {word} {detail}")
                 results[f"{level} {rule}"] = (word, detail, common.stage_of(def_file))
         failed = [name for name, (word, _, _) in results.items() if word != "PASS"]

@@ -34,6 +34,11 @@ def main():
     parser.add_argument("--flat-netlists", nargs=2, type=Path, metavar=("PARTITION", "TOP"),
                         help="final netlists for flat timing")
     parser.add_argument("--top-spef", help="top parasitics for flat timing, with {corner} in the name")
+    parser.add_argument("--partition-spef", help="partition parasitics for flat timing, with {corner} in the name")
+    parser.add_argument("--levels", nargs=2, metavar=("PARTITION", "TOP"),
+                        help="level names for the floorplan figures, when not cu_simd and tattler_cu")
+    parser.add_argument("--configs", nargs=2, type=Path, metavar=("PARTITION", "TOP"),
+                        help="layout settings for the floorplan figures")
     parser.add_argument("--work-dir", type=Path, help="folder for the checks' work, one below it each")
     parser.add_argument("--log-dir", type=Path, default=common.OWN_BUILD / "logs")
     arguments = parser.parse_args()
@@ -51,6 +56,12 @@ def main():
                         "--top-netlist", str(arguments.flat_netlists[1])]
         if check == "flat_timing" and arguments.top_spef:
             command += ["--top-spef", arguments.top_spef]
+        if check == "flat_timing" and arguments.partition_spef:
+            command += ["--partition-spef", arguments.partition_spef]
+        if check == "floorplan_figures" and arguments.levels:
+            command += ["--partition-level", arguments.levels[0], "--top-level", arguments.levels[1]]
+        if check == "floorplan_figures" and arguments.configs:
+            command += ["--partition-config", str(arguments.configs[0]), "--top-config", str(arguments.configs[1])]
         if check in WORK_USERS and arguments.work_dir:
             command += ["--work", str(arguments.work_dir / check)]
 
