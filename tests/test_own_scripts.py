@@ -1,6 +1,7 @@
 """Own sign-off script tests"""
 
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -85,7 +86,7 @@ endmodule
     return partition, top
 
 
-def spef(design, nets):
+def spef(design, nets, ports="clk I\nd I\nq O"):
     """SPEF of nets given as (name, driver, loads, capacitance in fF); a pin without ':' is a port."""
     text = f"""*SPEF "IEEE 1481-1998"
 *DESIGN "{design}"
@@ -103,9 +104,7 @@ def spef(design, nets):
 *L_UNIT 1 UH
 
 *PORTS
-clk I
-d I
-q O
+{ports}
 
 """
     for name, driver, loads, capacitance in nets:
@@ -113,9 +112,11 @@ q O
         text += f"*P {driver} I\n" if ":" not in driver else f"*I {driver} O\n"
         for load in loads:
             text += f"*P {load} O\n" if ":" not in load else f"*I {load} I\n"
-        text += "*CAP\n" + "".join(f"{index} {load} {capacitance / len(loads):.3f}\n"
-                                    for index, load in enumerate(loads, 1))
-        text += "*RES\n" + "".join(f"{index} {driver} {load} 0.1\n" for index, load in enumerate(loads, 1))
+        nodes = loads or [driver]
+        text += "*CAP\n" + "".join(f"{index} {node} {capacitance / len(nodes):.3f}\n"
+                                    for index, node in enumerate(nodes, 1))
+        if loads:
+            text += "*RES\n" + "".join(f"{index} {driver} {load} 0.1\n" for index, load in enumerate(loads, 1))
         text += "*END\n\n"
     return text
 
@@ -182,6 +183,77 @@ endmodule
  cu_simd u_simd3 (.sclk(sclk));
 endmodule
 """)
+    return partition, top
+
+
+def spare_design(folder, left_out=(), carry="unused", carry_pin="CON"):
+    """The never-idle stand-in with a spare gate at each level and a spare flop in the partition, all with open
+    outputs, a full adder at each level whose carry drives a net of its own, and SPEF of every net but those left
+    out. The carry nets are extracted as the layout leaves them (unused), with a wire, or with a load."""
+    partition = write(folder, "cu_simd.v", f"""module cu_simd (sclk);
+ input sclk;
+
+ wire state;
+ wire load;
+ wire count;
+ wire sum;
+ wire \\carry[0] ;
+ wire sparetie_grid00_0_net;
+
+ DFFHQNx1_ASAP7_75t_R toggle (.CLK(sclk), .D(load), .QN(state));
+ BUFx2_ASAP7_75t_R tap (.A(state), .Y(load));
+ FAx1_ASAP7_75t_R adder (.A(state), .B(load), .CI(count), .SN(sum), .{carry_pin}(\\carry[0] ));
+ DFFHQNx1_ASAP7_75t_R counter (.CLK(sclk), .D(sum), .QN(count));
+ TIELOx1_ASAP7_75t_R sparetie_grid00_0 (.L(sparetie_grid00_0_net));
+ INVx1_ASAP7_75t_R spare_grid00_0 (.A(sparetie_grid00_0_net));
+ SDFHx1_ASAP7_75t_R spare_grid00_1 (.CLK(sclk), .D(sparetie_grid00_0_net), .SE(sparetie_grid00_0_net),
+    .SI(sparetie_grid00_0_net));
+endmodule
+""")
+    top = write(folder, "tattler_cu.v", """module tattler_cu (sclk, refclk, done_in, idle_in, cmp_done, pm_idle);
+ input sclk;
+ input refclk;
+ input done_in;
+ input idle_in;
+ output cmp_done;
+ output pm_idle;
+
+ wire sum;
+ wire carry;
+ wire sparetie_clock0_0_net;
+
+ FAx1_ASAP7_75t_R adder (.A(done_in), .B(idle_in), .CI(done_in), .SN(sum), .CON(carry));
+ BUFx2_ASAP7_75t_R done_buffer (.A(sum), .Y(cmp_done));
+ BUFx2_ASAP7_75t_R idle_buffer (.A(idle_in), .Y(pm_idle));
+ TIELOx1_ASAP7_75t_R sparetie_clock0_0 (.L(sparetie_clock0_0_net));
+ INVx1_ASAP7_75t_R spare_clock0_0 (.A(sparetie_clock0_0_net));
+ cu_simd u_simd0 (.sclk(sclk));
+ cu_simd u_simd1 (.sclk(sclk));
+ cu_simd u_simd2 (.sclk(sclk));
+ cu_simd u_simd3 (.sclk(sclk));
+endmodule
+""")
+    top_nets = [("sclk", "sclk", [f"u_simd{index}:sclk" for index in range(4)], 0.8), ("refclk", "refclk", [], 0.2),
+                ("done_in", "done_in", ["adder:A", "adder:CI"], 0.3),
+                ("idle_in", "idle_in", ["idle_buffer:A", "adder:B"], 0.3), ("sum", "adder:SN", ["done_buffer:A"], 0.2),
+                ("cmp_done", "done_buffer:Y", ["cmp_done"], 0.3), ("pm_idle", "idle_buffer:Y", ["pm_idle"], 0.3),
+                ("sparetie_clock0_0_net", "sparetie_clock0_0:L", ["spare_clock0_0:A"], 0.2)]
+    partition_nets = [("sclk", "sclk", ["toggle:CLK", "counter:CLK", "spare_grid00_1:CLK"], 0.5),
+                      ("state", "toggle:QN", ["tap:A", "adder:A"], 0.3), ("load", "tap:Y", ["toggle:D", "adder:B"], 0.3),
+                      ("count", "counter:QN", ["adder:CI"], 0.2), ("sum", "adder:SN", ["counter:D"], 0.2),
+                      ("sparetie_grid00_0_net", "sparetie_grid00_0:L",
+                       ["spare_grid00_0:A", "spare_grid00_1:D", "spare_grid00_1:SE", "spare_grid00_1:SI"], 0.4)]
+    # Add the carry nets as an extraction that found a wire or a load on them
+    if carry == "wire":
+        top_nets.append(("carry", "adder:CON", [], 0.2))
+        partition_nets.append(("carry\\[0\\]", "adder:CON", [], 0.2))
+    elif carry == "load":
+        top_nets.append(("carry", "adder:CON", ["done_buffer:A"], 0.2))
+        partition_nets.append(("carry\\[0\\]", "adder:CON", ["counter:D"], 0.2))
+    write(folder, "tattler_cu.spef", spef("tattler_cu", [net for net in top_nets if net[0] not in left_out],
+                                          "sclk I\nrefclk I\ndone_in I\nidle_in I\ncmp_done O\npm_idle O"))
+    write(folder, "cu_simd.spef", spef("cu_simd", [net for net in partition_nets if net[0] not in left_out],
+                                       "sclk I"))
     return partition, top
 
 
@@ -254,6 +326,91 @@ def test_idle_power_fails_a_design_that_never_idles(tmp_path):
     assert code == 1
     assert "FAIL idle" in verdict and "of standard-cell power" in verdict
     assert not list(tmp_path.glob("*.vcd"))
+
+
+@pytest.mark.parametrize("left_out, code, text", [
+    ((), 0, "PASS idle"),
+    (("load",), 1, "FAIL 4 drivers other than open spare outputs lack parasitics (4 nets with loads); idle"),
+])
+def test_idle_power_passes_only_open_spare_outputs_without_parasitics(tmp_path, left_out, code, text):
+    power = CASES / "power"
+    partition, top = spare_design(tmp_path, left_out)
+    result = subprocess.run([sys.executable, str(SCRIPTS / "idle_power.py"), "--design", power / "design.json",
+                             "--top-netlist", top, "--partition-netlist", partition, "--sdc", power / "clocks.sdc",
+                             "--target-pct", "150", "--work", tmp_path],
+                            capture_output=True, text=True, cwd=ROOT, timeout=600)
+    verdict = result.stdout.splitlines()[-1]
+    assert result.returncode == code, result.stdout + result.stderr
+    assert text in verdict and "9 open spare outputs without them" in verdict
+    assert re.search(r"^\[idle_power\] one-pin nets annotated at zero +top +u_simd0 +u_simd1 +u_simd2 +u_simd3 +total$",
+                     result.stdout, re.M), result.stdout
+    assert re.search(r"^\[idle_power\] unused outputs of other cells +1 +1 +1 +1 +1 +5$", result.stdout, re.M)
+    assert "*D_NET carry 0\n*CONN\n*I adder:CON O" in (tmp_path / "tattler_cu_one_pin_nets.spef").read_text()
+    assert "*D_NET carry\\[0\\] 0\n" in (tmp_path / "cu_simd_one_pin_nets.spef").read_text()
+    for window in ("workload", "idle"):
+        assert re.search(rf"^\[idle_power\] {window}: spare gate outputs left open +1 +1 +1 +1 +1 +5$",
+                         result.stdout, re.M)
+        assert re.search(rf"^\[idle_power\] {window}: spare flop outputs left open +0 +1 +1 +1 +1 +4$",
+                         result.stdout, re.M)
+        assert not re.search(rf"^\[idle_power\] {window}: unused outputs", result.stdout, re.M)
+
+
+@pytest.mark.parametrize("carry, carry_pin, text", [
+    ("wire", "CON", "FAIL 5 one-pin nets cannot be annotated at zero capacitance (5 with a load or wire in the SPEF)"),
+    ("load", "CON", "FAIL 5 one-pin nets cannot be annotated at zero capacitance (5 with a load or wire in the SPEF)"),
+    ("unused", "COUT", "FAIL 4 one-pin nets cannot be annotated at zero capacitance (4 on a pin the netlist cannot "
+                       "resolve)"),
+])
+def test_idle_power_fails_a_one_pin_net_it_cannot_annotate(tmp_path, carry, carry_pin, text):
+    power = CASES / "power"
+    partition, top = spare_design(tmp_path, carry=carry, carry_pin=carry_pin)
+    code, verdict = run("idle_power", "--design", power / "design.json", "--top-netlist", top,
+                        "--partition-netlist", partition, "--sdc", power / "clocks.sdc", work=tmp_path)
+    assert code == 1
+    assert verdict == f"idle_power: {text}"
+    assert not (tmp_path / "cu_simd_one_pin_nets.spef").exists()
+
+
+def test_idle_power_fails_when_the_timer_refuses_a_one_pin_net(tmp_path, monkeypatch, capsys):
+    power = CASES / "power"
+    partition, top = spare_design(tmp_path)
+    if str(SCRIPTS) not in sys.path:
+        sys.path.insert(0, str(SCRIPTS))
+    import idle_power
+    # Misname every net and instance of the one-pin SPEFs
+    monkeypatch.setattr(idle_power, "escape", lambda name: name + "_gone")
+    monkeypatch.setattr(sys, "argv", ["idle_power.py", "--design", str(power / "design.json"), "--top-netlist", str(top),
+                                      "--partition-netlist", str(partition), "--sdc", str(power / "clocks.sdc"),
+                                      "--target-pct", "150", "--work", str(tmp_path)])
+    with pytest.raises(SystemExit) as stop:
+        idle_power.main()
+    verdict = capsys.readouterr().out.splitlines()[-1]
+    assert stop.value.code == 1
+    assert "FAIL cannot run:" in verdict and "the timer refused 2 lines of" in verdict
+    assert "tattler_cu_one_pin_nets.spef (Warning 1650:" in verdict
+
+
+def test_idle_power_fails_without_its_parasitics(tmp_path):
+    power = CASES / "power"
+    partition, top = spare_design(tmp_path)
+    code, verdict = run("idle_power", "--design", power / "design.json", "--top-netlist", top,
+                        "--partition-netlist", partition, "--top-spef", tmp_path / "none.spef", work=tmp_path)
+    assert code == 1
+    assert "cannot run: missing top parasitics" in verdict
+
+
+@pytest.mark.parametrize("report", [
+    "Annotated 12 pin activities.\n",
+    "Found 2 unannotated drivers.\n u_simd0/tap/Y\nFound 0 partially unannotated drivers.\n",
+    "Found 1 unannotated drivers.\n u_simd0/tap/Y extra\nFound 0 partially unannotated drivers.\n",
+    "Found 1 unannotated drivers.\n u_simd0/tap/Y\n",
+])
+def test_idle_power_refuses_a_broken_annotation_report(tmp_path, report):
+    if str(SCRIPTS) not in sys.path:
+        sys.path.insert(0, str(SCRIPTS))
+    import idle_power
+    with pytest.raises(idle_power.Missing):
+        idle_power.unannotated(report, tmp_path / "power.log")
 
 
 # Floorplan figures

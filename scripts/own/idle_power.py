@@ -7,6 +7,7 @@ import os
 import re
 import shlex
 import subprocess
+from collections import Counter
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -25,6 +26,20 @@ VTS = ("RVT", "LVT", "SLVT")
 MACRO_LIBS = ("fakeram7_128x64.lib", "fakeram7_64x256.lib")
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 SHORTEST_IDLE_NS = 200.0
+TOP = "tattler_cu"
+SPARE = re.compile(r"^spare_\w+_\d+$")
+
+# Classes of drivers without parasitics
+OPEN_SPARES = ("spare gate outputs left open", "spare flop outputs left open")
+NOT_FOUND = "pins missing from the netlists"
+DRIVER_CLASSES = OPEN_SPARES + ("spare outputs in use", "tie cells", "unused outputs of other cells",
+                                "nets to output ports", "nets with loads", "input ports", NOT_FOUND,
+                                "drivers with loads left out")
+
+# Classes of one-pin nets that cannot take a zero-capacitance D_NET
+BUSY_IN_SPEF = "with a load or wire in the SPEF"
+UNRESOLVED = "on a pin the netlist cannot resolve"
+ONE_PIN_CONFLICTS = (BUSY_IN_SPEF, UNRESOLVED)
 
 
 def bench_files(design):
@@ -70,6 +85,241 @@ def spef_beside(netlist):
     return netlist.with_suffix(".spef")
 
 
+def split_path(path):
+    """The names of a path as the timer prints it, with its escapes removed."""
+    parts, name, escaped = [], "", False
+    for char in path:
+        if escaped:
+            name += char
+            escaped = False
+        elif char == "\\":
+            escaped = True
+        elif char == "/":
+            parts.append(name)
+            name = ""
+        else:
+            name += char
+    return parts + [name]
+
+
+class Drivers:
+    """Classes of the driver pins of the linked netlists, found by their path names."""
+
+    def __init__(self, netlists, lefs):
+        self.modules = {}
+        for netlist in netlists:
+            self.modules.update(common.read_netlist(netlist))
+        if TOP not in self.modules:
+            raise Missing(f"no module {TOP} in the netlists")
+        self.directions = {}
+        for cell, pins in common.read_lef_directions(lefs).items():
+            self.directions[cell] = dict(pins)
+            for pin, direction in pins.items():
+                self.directions[cell].setdefault(pin.split("[")[0], direction)
+        for module in self.modules.values():
+            self.directions[module.name] = dict(module.ports)
+        self.instances = {}
+        self.loads = {}
+        self.outputs = {}
+
+    def index(self, module):
+        """Instances by name, loads by net bit and the output port bits of a module."""
+        if module.name not in self.instances:
+            self.instances[module.name] = {instance.name: instance for instance in module.instances}
+            loads = Counter()
+            for instance in module.instances:
+                pins = self.directions.get(instance.cell, {})
+                for pin, bits in instance.pins.items():
+                    if pins.get(pin) != "output":
+                        loads.update(bits)
+            outputs = {bit for port, direction in module.ports.items() if direction != "input"
+                       for bit in module.port_bits(port)}
+            loads.update(outputs)
+            loads.update(source for _, source in module.assigns)
+            self.loads[module.name] = loads
+            self.outputs[module.name] = outputs
+        return self.instances[module.name], self.loads[module.name], self.outputs[module.name]
+
+    def classify(self, path):
+        """The level (top or a partition instance) and the class of one driver pin."""
+        names = split_path(path)
+        module = self.modules[TOP]
+        if len(names) == 1:
+            return "top", "input ports" if module.ports.get(names[0].split("[")[0]) == "input" else NOT_FOUND
+        *hierarchy, leaf, pin = names
+        level = hierarchy[0] if hierarchy else "top"
+        for name in hierarchy:
+            instance = self.index(module)[0].get(name)
+            if instance is None or instance.cell not in self.modules:
+                return level, NOT_FOUND
+            module = self.modules[instance.cell]
+        instance = self.index(module)[0].get(leaf)
+        if instance is None:
+            return level, NOT_FOUND
+        return level, self.kind(module, instance, pin)
+
+    def kind(self, module, instance, pin):
+        """The class of one driver pin of an instance in a module."""
+        _, loads, outputs = self.index(module)
+        bits = instance.pins.get(pin, [])
+        bus = re.match(r"^(.+)\[(\d+)\]$", pin)
+        if pin not in instance.pins and bus:
+            # A bus pin is connected most significant bit first
+            whole = instance.pins.get(bus.group(1), [])
+            bit = len(whole) - 1 - int(bus.group(2))
+            bits = whole[bit:bit + 1] if bit >= 0 else []
+        nets = [bit for bit in bits if not bit.startswith("1'b")]
+        used = sum(loads[bit] for bit in nets) > 0
+        if SPARE.match(instance.name):
+            if used:
+                return "spare outputs in use"
+            sequential = "CLK" in self.directions.get(instance.cell, {})
+            return OPEN_SPARES[1] if sequential else OPEN_SPARES[0]
+        if instance.cell.startswith("TIE"):
+            return "tie cells"
+        if not used:
+            return "unused outputs of other cells"
+        if any(bit in outputs for bit in nets):
+            return "nets to output ports"
+        return "nets with loads"
+
+    def one_pin_nets(self, name):
+        """Nets of a module that hold one cell pin and no port, assignment or other pin, as (net, instance, pin):
+        those on an output, and those whose pin has no known direction."""
+        module = self.modules[name]
+        held = {}
+        for instance in module.instances:
+            for pin, bits in instance.pins.items():
+                for position, bit in enumerate(bits):
+                    # A bus pin is connected most significant bit first
+                    pin_name = pin if len(bits) == 1 else f"{pin}[{len(bits) - 1 - position}]"
+                    held.setdefault(bit, []).append((instance, pin_name))
+        taken = {bit for port in module.ports for bit in module.port_bits(port)}
+        taken.update(bit for pair in module.assigns for bit in pair)
+        outputs, unresolved = [], []
+        for net, pins in held.items():
+            if len(pins) != 1 or net in taken or net.startswith("1'b"):
+                continue
+            instance, pin = pins[0]
+            if instance.cell in self.modules:
+                continue
+            direction = self.directions.get(instance.cell, {}).get(pin)
+            if direction == "output":
+                outputs.append((net, instance, pin))
+            elif direction is None:
+                unresolved.append((net, instance, pin))
+        return outputs, unresolved
+
+
+def escape(name):
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def spef_nets(spef, wanted):
+    """Pins, capacitance and resistor count of the D_NETs of a SPEF whose nets are in wanted, by net name without
+    escapes."""
+    names, found = {}, {}
+    delimiter, mapping, net, section = ":", False, None, None
+    with open(spef) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            head = words[0]
+            if mapping and re.fullmatch(r"\*\d+", head) and len(words) == 2:
+                names[head] = words[1]
+                continue
+            mapping = head == "*NAME_MAP"
+            if head == "*DELIMITER":
+                delimiter = words[1]
+            elif head == "*D_NET":
+                name = unescape(names.get(words[1], words[1]))
+                net = None
+                if name in wanted:
+                    net = found.setdefault(name, {"pins": [], "capacitance": 0.0, "resistors": 0})
+                    net["capacitance"] += abs(float(words[2]))
+                section = None
+            elif net is None:
+                continue
+            elif head in ("*CONN", "*CAP", "*RES"):
+                section = head
+            elif head == "*END":
+                net = None
+            elif section == "*CONN" and head == "*I":
+                instance, _, pin = words[1].rpartition(delimiter)
+                net["pins"].append(f"{unescape(names.get(instance, instance))}:{pin}")
+            elif section == "*CONN" and head == "*P":
+                net["pins"].append(unescape(names.get(words[1], words[1])))
+            elif section == "*CAP":
+                net["capacitance"] += abs(float(words[-1]))
+            elif section == "*RES":
+                net["resistors"] += 1
+    return found
+
+
+def one_pin_parasitics(drivers, module, spef, path):
+    """Write a SPEF with a zero-capacitance D_NET for each one-pin net on an output of a module that the module's own
+    SPEF leaves out. Return those nets, and the one-pin nets that cannot take one with the reason."""
+    outputs, unresolved = drivers.one_pin_nets(module)
+    conflicts = [(net, instance, pin, UNRESOLVED) for net, instance, pin in unresolved]
+    extracted = spef_nets(spef, {net for net, _, _ in outputs})
+    nets = []
+    for net, instance, pin in outputs:
+        found = extracted.get(net)
+        if found is None:
+            nets.append((net, instance, pin))
+        elif found["pins"] != [f"{instance.name}:{pin}"] or found["capacitance"] > 0 or found["resistors"]:
+            conflicts.append((net, instance, pin, BUSY_IN_SPEF))
+
+    # Write the nets with the escapes that the timer expects
+    path.unlink(missing_ok=True)
+    if not nets:
+        return nets, conflicts
+    widths = drivers.modules[module].widths
+    lines = ['*SPEF "IEEE 1481-1998"', f'*DESIGN "{module}"', '*DATE ""', '*VENDOR ""', f'*PROGRAM "{NAME}"',
+             '*VERSION "1"', '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :",
+             "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", ""]
+    for net, instance, pin in nets:
+        bus = re.match(r"^(.+)\[(\d+)\]$", net)
+        name = f"{escape(bus.group(1))}[{bus.group(2)}]" if bus and bus.group(1) in widths else escape(net)
+        node = f"{escape(instance.name)}:{pin}"
+        lines += [f"*D_NET {name} 0", "*CONN", f"*I {node} O *D {instance.cell}", "*CAP", f"1 {node} 0", "*END", ""]
+    path.write_text("\n".join(lines))
+    return nets, conflicts
+
+
+def unannotated(text, log):
+    """Driver pins without parasitics and those whose parasitics leave out loads, from the timer's report."""
+    lines = text.splitlines()
+    found = [number for number, line in enumerate(lines) if re.match(r"^Found \d+ unannotated drivers\.$", line)]
+    if len(found) != 1:
+        raise Missing(f"{len(found)} parasitic annotation reports in {common.shown(log)}, not 1")
+    sections = []
+    position = found[0]
+    for what in ("unannotated", "partially unannotated"):
+        head = re.match(rf"^Found (\d+) {what} drivers\.$", lines[position] if position < len(lines) else "")
+        if not head:
+            raise Missing(f"cannot parse {lines[position]!r} in {common.shown(log)}" if position < len(lines)
+                          else f"the parasitic annotation report in {common.shown(log)} ends early")
+        position += 1
+        pins = []
+        while position < len(lines) and lines[position].startswith(" "):
+            line = lines[position]
+            if re.match(r"^ \S+$", line):
+                pins.append(line[1:])
+            elif not (what == "partially unannotated" and re.match(r"^  \S+$", line)):
+                raise Missing(f"cannot parse {line!r} in {common.shown(log)}")
+            position += 1
+        if len(pins) != int(head.group(1)):
+            raise Missing(f"{common.shown(log)} counts {head.group(1)} {what} drivers but lists {len(pins)}")
+        sections.append(pins)
+    return sections
+
+
 def idle_window(spans, refclk_ns):
     """The longest span with pm_idle high after some ops completed, trimmed at its ends.
 
@@ -90,8 +340,9 @@ def idle_window(spans, refclk_ns):
     return start, end
 
 
-def power(arguments, name, vcd, netlists, spefs):
-    """Standard-cell and macro power of one window, in milliwatts."""
+def power(arguments, name, vcd, netlists, spefs, drivers, one_pin_files):
+    """Standard-cell power of one window in milliwatts, its annotated share, and its drivers without parasitics by
+    level and class."""
     libs = [arguments.lib_dir / f"asap7sc7p5t_{kind.format(vt=vt, c=CORNER)}" for vt in VTS for kind in LIB_KINDS]
     libs += [arguments.lib_dir / macro for macro in MACRO_LIBS]
     for lib in libs:
@@ -100,7 +351,7 @@ def power(arguments, name, vcd, netlists, spefs):
     log = arguments.work / f"{name}_power.log"
     environment = dict(os.environ, TMPDIR="/tmp", SIGNOFF_MODE="func", SIGNOFF_CORNER=CORNER, SIGNOFF_ROLE="typical",
                        POWER_WINDOW=name, POWER_LIBS=" ".join(str(lib) for lib in libs),
-                       POWER_NETLISTS=" ".join(str(path.resolve()) for path in netlists), POWER_TOP="tattler_cu",
+                       POWER_NETLISTS=" ".join(str(path.resolve()) for path in netlists), POWER_TOP=TOP,
                        POWER_SDC=str(arguments.sdc.resolve()), POWER_SPEFS=" ".join(spefs),
                        POWER_SCOPE=f"{PROBE.stem}/bench/dut", POWER_VCD=str(vcd), POWER_JSON=str(result_file))
     result_file.unlink(missing_ok=True)
@@ -111,20 +362,42 @@ def power(arguments, name, vcd, netlists, spefs):
     text = log.read_text()
     if process.returncode != 0 or not result_file.is_file():
         raise Missing(f"{name}: the power run exited {process.returncode}; see {common.shown(log)}")
+    for path in one_pin_files:
+        refused = [line for line in text.splitlines() if re.match(rf"^(Warning|Error).* {re.escape(str(path))} ", line)]
+        if refused:
+            raise Missing(f"{name}: the timer refused {len(refused)} lines of {common.shown(path)} "
+                          f"({refused[0]}); see {common.shown(log)}")
     annotated = re.search(r"^vcd\s+(\d+)\s*\nunannotated\s+(\d+)", text, re.M)
     if not annotated:
         raise Missing(f"{name}: no activity annotation in {common.shown(log)}")
     from_vcd, missing = int(annotated.group(1)), int(annotated.group(2))
     share = 100 * from_vcd / max(1, from_vcd + missing)
-    bare = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
-    if spefs and bare:
-        progress(NAME, f"{name}: {bare.group(1)} drivers without parasitics")
+    classes = Counter()
+    if spefs:
+        bare, partial = unannotated(text, log)
+        classes.update(drivers.classify(pin) for pin in bare)
+        classes.update((drivers.classify(pin)[0], "drivers with loads left out") for pin in partial)
     groups = json.loads(result_file.read_text())
     cells = 1e3 * sum(groups[group]["total"] for group in CELL_GROUPS)
     macros = 1e3 * groups["Macro"]["total"]
     progress(NAME, f"{name}: standard cells {cells:.3f} mW, macros {macros:.3f} mW (left out), "
                    f"{share:.1f}% of pins annotated")
-    return cells, share
+    return cells, share, classes
+
+
+def report_classes(prefix, title, kinds, classes, levels, empty):
+    """Print counts by class and level as a table, with a row for each class that occurs."""
+    levels = levels + sorted({level for level, _ in classes} - set(levels))
+    if not classes:
+        progress(NAME, prefix + empty)
+        return
+    width = max(len(text) for text in kinds + (title,))
+    progress(NAME, f"{prefix}{title:<{width}} " + " ".join(f"{level:>8}" for level in levels) + f" {'total':>8}")
+    for kind in kinds:
+        counts = [classes[(level, kind)] for level in levels]
+        if sum(counts):
+            progress(NAME, f"{prefix}{kind:<{width}} " + " ".join(f"{count:>8}" for count in counts)
+                     + f" {sum(counts):>8}")
 
 
 def main():
@@ -156,13 +429,53 @@ def main():
         top_spef = arguments.top_spef or spef_beside(arguments.top_netlist)
         partition_spef = arguments.partition_spef or spef_beside(arguments.partition_netlist)
         spefs = []
-        if top_spef.is_file() and partition_spef.is_file():
-            spefs = ["-", str(top_spef)]
-            for instance in arguments.partitions:
-                spefs += [instance, str(partition_spef)]
-            progress(NAME, f"parasitics {common.shown(top_spef)} and {common.shown(partition_spef)}")
-        files, includes = bench_files(arguments.design)
+        one_pin_files = []
+        drivers = None
+        levels = ["top"] + arguments.partitions
         arguments.work.mkdir(parents=True, exist_ok=True)
+        # Read parasitics when either SPEF is given or found, and never one of them alone
+        if arguments.top_spef or arguments.partition_spef or top_spef.is_file() or partition_spef.is_file():
+            common.need(top_spef, "top parasitics")
+            common.need(partition_spef, "partition parasitics")
+            drivers = Drivers(netlists, common.kit_lefs())
+            progress(NAME, f"parasitics {common.shown(top_spef)} and {common.shown(partition_spef)}")
+
+            # Group the partition copies by module
+            copies = {TOP: ["-"]}
+            for partition in arguments.partitions:
+                instance = drivers.index(drivers.modules[TOP])[0].get(partition)
+                if instance is None or instance.cell not in drivers.modules:
+                    raise Missing(f"no partition {partition} in {TOP}")
+                copies.setdefault(instance.cell, []).append(partition)
+
+            # Annotate each level's one-pin nets at zero after its own parasitics
+            annotated, conflicts = Counter(), Counter()
+            for module, paths in copies.items():
+                spef = top_spef if module == TOP else partition_spef
+                extra = arguments.work / f"{module}_one_pin_nets.spef"
+                nets, wrong = one_pin_parasitics(drivers, module, spef, extra)
+                if nets:
+                    one_pin_files.append(extra)
+                    progress(NAME, f"{module}: {len(nets)} one-pin nets at zero capacitance in {common.shown(extra)}")
+                for net, instance, pin, reason in wrong[:10]:
+                    progress(NAME, f"{module}: one-pin net {net} on {instance.name}/{pin} {reason}")
+                for path in paths:
+                    level = "top" if path == "-" else path
+                    annotated.update((level, drivers.kind(drivers.modules[module], instance, pin))
+                                     for _, instance, pin in nets)
+                    conflicts.update((level, reason) for *_, reason in wrong)
+                    spefs += [path, str(spef)] + ([path, str(extra)] if nets else [])
+            report_classes("", "one-pin nets annotated at zero", DRIVER_CLASSES, annotated, levels,
+                           "no one-pin nets to annotate")
+            if conflicts:
+                report_classes("", "one-pin nets left unannotated", ONE_PIN_CONFLICTS, conflicts, levels, "")
+                totals = Counter()
+                for (_, reason), count in conflicts.items():
+                    totals[reason] += count
+                listed = ", ".join(f"{totals[reason]} {reason}" for reason in ONE_PIN_CONFLICTS if totals[reason])
+                return False, (f"{sum(totals.values())} one-pin nets cannot be annotated at zero capacitance "
+                               f"({listed})")
+        files, includes = bench_files(arguments.design)
         cells = common.cell_models(arguments.work)
         sources = [PROBE] + files + netlists + [common.need(path, "macro model") for path in arguments.macro_model]
         sources.append(cells)
@@ -200,14 +513,20 @@ def main():
         # Measure both windows with the same netlists and parasitics
         try:
             with ThreadPoolExecutor(max_workers=2) as pool:
-                loaded = pool.submit(power, arguments, "workload", workload_vcd, netlists, spefs)
-                idle = pool.submit(power, arguments, "idle", idle_vcd, netlists, spefs)
-                loaded_mw, loaded_share = loaded.result()
-                idle_mw, idle_share = idle.result()
+                loaded = pool.submit(power, arguments, "workload", workload_vcd, netlists, spefs, drivers,
+                                     one_pin_files)
+                idle = pool.submit(power, arguments, "idle", idle_vcd, netlists, spefs, drivers, one_pin_files)
+                loaded_mw, loaded_share, loaded_classes = loaded.result()
+                idle_mw, idle_share, idle_classes = idle.result()
         finally:
             if not arguments.keep_vcd:
                 workload_vcd.unlink(missing_ok=True)
                 idle_vcd.unlink(missing_ok=True)
+        # Drivers without parasitics of each window
+        if spefs:
+            for name, classes in (("workload", loaded_classes), ("idle", idle_classes)):
+                report_classes(f"{name}: ", "drivers without parasitics", DRIVER_CLASSES, classes, levels,
+                               "every driver has parasitics")
         if min(loaded_share, idle_share) < 95.0:
             raise Missing(f"only {min(loaded_share, idle_share):.1f}% of the pins have simulated activity")
 
@@ -220,8 +539,21 @@ def main():
             method += f", with sign-off's {CORNER} parasitics"
         else:
             method += ", with the layout flow's parasitics"
+        if spefs:
+            open_spares = sum(count for (_, kind), count in idle_classes.items() if kind in OPEN_SPARES)
+            method += f", {open_spares} open spare outputs without them"
         figure = (f"idle {idle_mw:.3f} mW / workload {loaded_mw:.3f} mW = {ratio:.1f}% of standard-cell power "
                   f"(at most {arguments.target_pct:g}%; corner {CORNER}, macros left out, {method})")
+
+        # Fail on drivers without parasitics other than open spare outputs
+        wrong = Counter()
+        for (_, kind), count in (loaded_classes | idle_classes).items():
+            if kind not in OPEN_SPARES:
+                wrong[kind] += count
+        if wrong:
+            listed = ", ".join(f"{wrong[kind]} {kind}" for kind in DRIVER_CLASSES if wrong[kind])
+            return False, (f"{sum(wrong.values())} drivers other than open spare outputs lack parasitics ({listed}); "
+                           f"{figure}")
         return ratio <= arguments.target_pct, figure
 
     common.finish(NAME, body)

@@ -27,7 +27,7 @@ foreach {path spef} $::env(POWER_SPEFS) {
     sta::set_path_divider /
 }
 if {[llength $::env(POWER_SPEFS)]} {
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
 }
 
 # Annotate the simulated activity
