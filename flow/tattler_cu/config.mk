@@ -63,7 +63,11 @@ export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M3 M5 M7
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/tattler_cu/pins.tcl
-export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/tattler_cu/pin_report.tcl
+# Every signal pin stays where release 1.2 placed it, which the chip's
+# routing to the slot expects
+export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/common/pin_places.tcl
+export PIN_PLACES = $(FLOW_DIR)/tattler_cu/pin_places.tcl
+export PIN_NEXT_TCL = $(FLOW_DIR)/tattler_cu/pin_report.tcl
 
 # Placement, with the top's own scan chains stitched after a first pass
 export PLACE_DENSITY = 0.60

@@ -28,6 +28,11 @@ tattler_cu_CTS_FILES = flow/tattler_cu/config.mk flow/tattler_cu/clock_prepare.t
 
 tattler_cu_ROUTE_FILES = flow/tattler_cu/config.mk $(wildcard tools/tattler_cu_*)
 
+# The pin places replace the pin placer's result
+tattler_cu_PLACE_FILES = flow/tattler_cu/config.mk flow/common/scan_stitch.tcl flow/common/pre_place_repair.tcl \
+	flow/common/spares.tcl flow/common/spares_and_chains.tcl flow/common/spare_gates.tcl \
+	flow/common/pin_places.tcl $(wildcard flow/tattler_cu/*.tcl)
+
 # Spare mix: the wide gates most used in the top's logic, which is control
 # logic almost throughout, and AND5, on the worst path of the wake decode
 tattler_cu_SPARE_ARGS = --wide 5 --include AND5

@@ -18,7 +18,7 @@ tattler_cu_900_EXTRA_LIBS = $(tattler_cu_900_PARTITION_VIEWS)/cu_simd_900_slow.l
 tattler_cu_900_EARLY = $(REAL_BUILD)/tattler_cu_900/synth/tattler_cu_900.v
 
 tattler_cu_900_FLOORPLAN_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_FLOORPLAN_FILES)
-tattler_cu_900_PLACE_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_PLACE_FILES)
+tattler_cu_900_PLACE_FILES = flow/tattler_cu_900/config.mk flow/common/pin_places.tcl flow/tattler_cu/pin_places.tcl $(tattler_cu_PLACE_FILES)
 tattler_cu_900_CTS_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_CTS_FILES)
 tattler_cu_900_ROUTE_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_ROUTE_FILES)
 tattler_cu_900_FINAL_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_FINAL_FILES)
