@@ -315,6 +315,27 @@ own-checks-tattler_cu_eco1:
 		--top-spef '$(REAL_BUILD)/signoff/tattler_cu_eco1/parasitics/{corner}.spef' \
 		--work-dir $(REAL_BUILD)/own/tattler_cu_eco1 --log-dir $(REAL_BUILD)/own/tattler_cu_eco1/logs
 
+# The same checks on the 900 MHz grade, at its period
+.PHONY: own-checks-grade_900
+own-checks-grade_900:
+	$(grade_900_ENV) $(PYTHON) scripts/own/run_all.py --design designs/tattler_cu_900.json --period-ns 1.110 \
+		--partition-netlist $(cu_simd_900_DIR)/final/cu_simd_900.v --top-netlist $(tattler_cu_900_DIR)/final/tattler_cu_900.v \
+		--partition-def $(cu_simd_900_DIR)/final/cu_simd_900.def --top-def $(tattler_cu_900_DIR)/final/tattler_cu_900.def \
+		--partition-report $(REAL_BUILD)/signoff/cu_simd_900/report.json \
+		--top-report $(REAL_BUILD)/signoff/tattler_cu_900/report.json \
+		--flat-netlists $(REAL_BUILD)/signoff/cu_simd_900/layout/final.v $(REAL_BUILD)/signoff/tattler_cu_900/layout/final.v \
+		--partition-spef '$(REAL_BUILD)/signoff/cu_simd_900/parasitics/{corner}.spef' \
+		--top-spef '$(REAL_BUILD)/signoff/tattler_cu_900/parasitics/{corner}.spef' \
+		--levels cu_simd_900 tattler_cu_900 --configs flow/cu_simd_900/config.mk flow/tattler_cu_900/config.mk \
+		--work-dir $(REAL_BUILD)/own/grade_900 --log-dir $(REAL_BUILD)/own/grade_900/logs
+
+# Sign-off of the 900 MHz grade, partition first, then its own checks
+.PHONY: signoff-grade_900
+signoff-grade_900:
+	$(MAKE) signoff-cu_simd_900 cu_simd_900-views spares-final-cu_simd_900 die-shapes-cu_simd_900
+	$(MAKE) signoff-tattler_cu_900 spares-final-tattler_cu_900 die-shapes-tattler_cu_900
+	$(MAKE) own-checks-grade_900
+
 # Sign-off of every level, partition first, then the own checks, with the
 # spares of each final layout checked against their placement and every
 # shape checked inside the die

@@ -12,10 +12,14 @@ STEPS = {
     "signoff-cu_simd": "signoff run signoff/cu_simd.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-cu_simd",
     "signoff-tattler_cu": "signoff run signoff/tattler_cu.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-tattler_cu",
     "signoff-tattler_cu_eco1": "make tattler_cu_eco1-source && signoff run signoff/tattler_cu_eco1.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-tattler_cu_eco1",
+    "signoff-cu_simd_900": "make grade_900-source && signoff run signoff/cu_simd_900.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-cu_simd_900",
+    "signoff-tattler_cu_900": "make grade_900-source && signoff run signoff/tattler_cu_900.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-tattler_cu_900",
     "flow-cu_simd": "make ci NUM_CORES={cores}",
     "early-cu_simd": "make early-cu_simd NUM_CORES={cores}",
     "early-tattler_cu": "make early-tattler_cu NUM_CORES={cores}",
-    "floorplan-rules": "make floorplan-rules-cu_simd",
+    "early-cu_simd_900": "make early-cu_simd_900 NUM_CORES={cores}",
+    "early-tattler_cu_900": "make early-tattler_cu_900 NUM_CORES={cores}",
+    "floorplan-rules": "make floorplan-rules-cu_simd floorplan-rules-cu_simd_900",
 }
 
 

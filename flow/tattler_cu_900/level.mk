@@ -11,10 +11,15 @@ tattler_cu_900_CLOCKS = $(tattler_cu_CLOCKS)
 tattler_cu_900_SYNTH_SCRIPT = $(tattler_cu_SYNTH_SCRIPT)
 tattler_cu_900_SPARE_ARGS = $(tattler_cu_SPARE_ARGS)
 
-# The grade's partition, from its own routed views alone
+# The grade's partition from its routed views. While there are none, as in
+# the landing checks, synthesis takes it as a box with the ports of its RTL
+# and the abstract of its placed database.
 tattler_cu_900_PARTITION_VIEWS = $(REAL_BUILD)/cu_simd_900/views
-tattler_cu_900_EXTRA_LEFS = $(tattler_cu_900_PARTITION_VIEWS)/cu_simd_900.lef
-tattler_cu_900_EXTRA_LIBS = $(tattler_cu_900_PARTITION_VIEWS)/cu_simd_900_slow.lib
+tattler_cu_900_PARTITION_ABSTRACT = $(REAL_BUILD)/tattler_cu_900/partition/cu_simd.lef
+tattler_cu_900_EXTRA_LEFS = $(firstword $(wildcard $(tattler_cu_900_PARTITION_VIEWS)/cu_simd_900.lef) \
+	$(tattler_cu_900_PARTITION_ABSTRACT))
+tattler_cu_900_EXTRA_LIBS = $(wildcard $(tattler_cu_900_PARTITION_VIEWS)/cu_simd_900_slow.lib)
+tattler_cu_900_BLACKBOXES = $(if $(tattler_cu_900_EXTRA_LIBS),,cu_simd)
 tattler_cu_900_EARLY = $(REAL_BUILD)/tattler_cu_900/synth/tattler_cu_900.v
 
 tattler_cu_900_FLOORPLAN_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_FLOORPLAN_FILES)
@@ -25,5 +30,14 @@ tattler_cu_900_FINAL_FILES = flow/tattler_cu_900/config.mk $(tattler_cu_FINAL_FI
 
 $(eval $(call LEVEL_RULES,tattler_cu_900))
 
-$(tattler_cu_900_DIR)/synth.stamp: $(grade_900_SOURCE)/applied $(cu_simd_900_DIR)/views/cu_simd_900.lef
+$(tattler_cu_900_DIR)/synth.stamp: $(grade_900_SOURCE)/applied $(tattler_cu_900_EXTRA_LEFS) $(tattler_cu_900_EXTRA_LIBS)
+
+# The layout waits for the partition's routed views
 $(tattler_cu_900_DIR)/floorplan.stamp: $(cu_simd_900_DIR)/views/cu_simd_900.lef
+
+# Abstract of the partition's placed database, written once
+$(tattler_cu_900_PARTITION_ABSTRACT): $(if $(wildcard $(tattler_cu_900_PARTITION_ABSTRACT)),,$(cu_simd_900_RESULTS)/3_3_place_gp.odb)
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DB=$(cu_simd_900_RESULTS)/3_3_place_gp.odb ABSTRACT_LEF=$@ \
+		$(PNR_EXE) -exit flow/tattler_cu/abstract.tcl > $(@D)/abstract.log 2>&1 \
+		|| { tail -20 $(@D)/abstract.log; exit 1; }

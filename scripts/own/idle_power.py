@@ -415,6 +415,7 @@ def main():
     parser.add_argument("--workload", default="+test=workload")
     parser.add_argument("--idle", default="+test=idle")
     parser.add_argument("--refclk-ns", type=float, default=10.0)
+    parser.add_argument("--period-ns", type=float, help="sclk period of the bench runs, when not the bench's own")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--target-pct", type=float, default=TARGET_PCT)
     parser.add_argument("--lib-dir", type=Path, default=common.KIT_LIB)
@@ -479,7 +480,9 @@ def main():
         cells = common.cell_models(arguments.work)
         sources = [PROBE] + files + netlists + [common.need(path, "macro model") for path in arguments.macro_model]
         sources.append(cells)
-        workload = shlex.split(arguments.workload)
+        period = [f"+period_ns={arguments.period_ns:.3f}"] if arguments.period_ns else []
+        workload = shlex.split(arguments.workload) + period
+        idle = shlex.split(arguments.idle) + period
 
         # Find the workload's window on the netlists
         first_log = arguments.work / "workload_run.log"
@@ -497,14 +500,14 @@ def main():
                         workload_log)
         window(text, workload_log)
         idle_log = arguments.work / "idle_run.log"
-        text = simulate(arguments, sources, includes, shlex.split(arguments.idle) + ["+power_spans"], idle_log)
+        text = simulate(arguments, sources, includes, idle + ["+power_spans"], idle_log)
         spans = [(float(rise), float(fall), int(ops), bool(open_end)) for rise, fall, ops, open_end in
                  re.findall(r"^IDLE SPAN (\S+) (\S+) after (\d+) ops( open)?$", text, re.M)]
         idle_start, idle_end = idle_window(spans, arguments.refclk_ns)
         idle_vcd = arguments.work / "idle.vcd"
         idle_log = arguments.work / "idle_window.log"
         text = simulate(arguments, sources, includes,
-                        shlex.split(arguments.idle) + [f"+power_from_ns={idle_start}", f"+power_to_ns={idle_end}",
+                        idle + [f"+power_from_ns={idle_start}", f"+power_to_ns={idle_end}",
                                                        f"+power_vcd={idle_vcd}"], idle_log)
         window(text, idle_log)
         progress(NAME, f"workload window {start:.1f} to {end:.1f} ns, idle window {idle_start:.1f} to "

@@ -39,6 +39,7 @@ def main():
                         help="level names for the floorplan figures, when not cu_simd and tattler_cu")
     parser.add_argument("--configs", nargs=2, type=Path, metavar=("PARTITION", "TOP"),
                         help="layout settings for the floorplan figures")
+    parser.add_argument("--period-ns", type=float, help="sclk period of the idle-power bench runs")
     parser.add_argument("--work-dir", type=Path, help="folder for the checks' work, one below it each")
     parser.add_argument("--log-dir", type=Path, default=common.OWN_BUILD / "logs")
     arguments = parser.parse_args()
@@ -62,6 +63,8 @@ def main():
             command += ["--partition-level", arguments.levels[0], "--top-level", arguments.levels[1]]
         if check == "floorplan_figures" and arguments.configs:
             command += ["--partition-config", str(arguments.configs[0]), "--top-config", str(arguments.configs[1])]
+        if check == "idle_power" and arguments.period_ns:
+            command += ["--period-ns", str(arguments.period_ns)]
         if check in WORK_USERS and arguments.work_dir:
             command += ["--work", str(arguments.work_dir / check)]
 
