@@ -211,6 +211,17 @@ spares-final-$(1): $$($(1)_DIR)/final/$(1).gds $$($$($(1)_SPARES_FROM)_DIR)/gp_c
 	$(PYTHON) scripts/check_spares_final.py --placed $$($$($(1)_SPARES_FROM)_DIR)/gp_checks/$$($(1)_SPARES_FROM).def \
 		--final $$($(1)_DIR)/final/$(1).def
 
+# Worst paths by class at a stage of the flow (STAGE is 3_place or 4_cts)
+STAGE ?= 4_cts
+.PHONY: stage-paths-$(1)
+stage-paths-$(1):
+	mkdir -p $$($(1)_DIR)/stage_paths
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/stage_paths.tcl STAGE_PATHS_DB=$$($(1)_RESULTS)/$$(STAGE).odb \
+		STAGE_PATHS_CLOCKED=$$(if $$(filter 3_%,$$(STAGE)),0,1) STAGE_PATHS_DIR=$$($(1)_DIR)/stage_paths/$$(STAGE) \
+		RUN_LOG_NAME_STEM=stage_paths_$$(STAGE) > $$($(1)_DIR)/stage_paths/$$(STAGE).log 2>&1 \
+		|| { tail -20 $$($(1)_DIR)/stage_paths/$$(STAGE).log; exit 1; }
+	grep "^stage paths:" $$($(1)_DIR)/stage_paths/$$(STAGE).log
+
 # Every shape of the final layout and of the level's abstract inside the die
 .PHONY: die-shapes-$(1)
 die-shapes-$(1): $$($(1)_DIR)/views/$(1).lef
