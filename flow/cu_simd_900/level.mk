@@ -36,3 +36,16 @@ cu_simd_900_FINAL_FILES = flow/cu_simd_900/config.mk $(cu_simd_FINAL_FILES)
 $(eval $(call LEVEL_RULES,cu_simd_900))
 
 $(cu_simd_900_DIR)/synth.stamp: $(grade_900_SOURCE)/applied
+
+# Small picture of the grade's routed partition, with the registers of each
+# unit and the spare groups in colour
+.PHONY: cu_simd_900-picture
+cu_simd_900-picture: $(cu_simd_900_DIR)/final/cu_simd_900_small.png
+
+$(cu_simd_900_DIR)/final/cu_simd_900_small.png: $(cu_simd_900_DIR)/final/cu_simd_900.gds scripts/unit_picture.py
+	$(PYTHON) scripts/unit_picture.py $(cu_simd_900_DIR)/final/cu_simd_900.def $@ \
+		$(foreach lef,$(call level_lefs,cu_simd_900),--lef $(lef)) \
+		--group 'lanes=^g_lane:#d04020' --group 'collectors=^u_collector:#2060c0' \
+		--group 'bank registers=^u_bank[0-3]\.:#20a040' --group 'load queue=^u_load_queue:#e0a000' \
+		--group 'sequencer=^u_sequencer:#8040c0' --group 'writeback=^u_writeback:#00a0a0' \
+		--group 'spares=^spare(tie)?_:#e01010' --ring spares

@@ -41,3 +41,12 @@ $(tattler_cu_900_PARTITION_ABSTRACT): $(if $(wildcard $(tattler_cu_900_PARTITION
 	PLATFORM_DIR=$(PLATFORM_DIR) PARTITION_DB=$(cu_simd_900_RESULTS)/3_3_place_gp.odb ABSTRACT_LEF=$@ \
 		$(PNR_EXE) -exit flow/tattler_cu/abstract.tcl > $(@D)/abstract.log 2>&1 \
 		|| { tail -20 $(@D)/abstract.log; exit 1; }
+
+# Small picture of the grade's routed top
+.PHONY: tattler_cu_900-picture
+tattler_cu_900-picture: $(tattler_cu_900_DIR)/final/tattler_cu_900_small.png
+
+$(tattler_cu_900_DIR)/final/tattler_cu_900_small.png: $(tattler_cu_900_DIR)/final/tattler_cu_900.gds flow/tattler_cu/picture.tcl
+	LAYOUT_DEF=$(tattler_cu_900_DIR)/final/tattler_cu_900.def LAYOUT_PNG=$@ LAYOUT_LEFS="$(call level_lefs,tattler_cu_900)" \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/tattler_cu/picture.tcl > $(@:.png=.log) 2>&1 \
+		|| { tail -20 $(@:.png=.log); exit 1; }
