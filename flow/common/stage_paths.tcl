@@ -45,11 +45,17 @@ proc report_class {name args} {
         report_checks {*}$args -path_delay $check -corner $corner -group_path_count 1 -digits 1 > $file
         set text [read [set channel [open $file]]]
         close $channel
-        if {[regexp {([-0-9.]+)\s+slack} $text -> slack]} {
-            regexp {Startpoint: (\S+)} $text -> start
-            regexp {Endpoint: (\S+)} $text -> end
+        # Take the worst of the path groups that the report holds
+        set worst {}
+        foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+            if {[regexp {^\s*(\S+).*Endpoint: (\S+).*?([-0-9.]+)\s+slack} $path -> start end slack]
+                && ($worst eq {} || $slack < [lindex $worst 0])} {
+                set worst [list $slack $start $end]
+            }
+        }
+        if {[llength $worst]} {
             puts [format "stage paths: %-28s %-5s %8.1f ps  %s -> %s" $name \
-                [expr {$check eq "max" ? "setup" : "hold"}] $slack $start $end]
+                [expr {$check eq "max" ? "setup" : "hold"}] {*}$worst]
         } else {
             puts [format "stage paths: %-28s %-5s no path" $name [expr {$check eq "max" ? "setup" : "hold"}]]
         }
