@@ -352,13 +352,15 @@ signoff-grade_900:
 
 # Sign-off of every level, partition first, then the own checks, with the
 # spares of each final layout checked against their placement and every
-# shape checked inside the die
+# shape checked inside the die; the 800 MHz grade with its ECO level, then
+# the 900 MHz grade
 signoff:
 	$(MAKE) signoff-cu_simd cu_simd-views spares-final-cu_simd die-shapes-cu_simd
 	$(MAKE) signoff-tattler_cu spares-final-tattler_cu die-shapes-tattler_cu
 	$(MAKE) own-checks
 	$(MAKE) signoff-tattler_cu_eco1 spares-final-tattler_cu_eco1 die-shapes-tattler_cu_eco1
 	$(MAKE) own-checks-tattler_cu_eco1
+	$(MAKE) signoff-grade_900
 
 # Hand-off views of each level under build/views, taken or written from
 # the layout that sign-off passed
@@ -451,7 +453,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call HANDOFF_RULES,$(level))))
 
-HANDOFF_LEVELS = cu_simd tattler_cu tattler_cu_eco1
+HANDOFF_LEVELS = cu_simd tattler_cu tattler_cu_eco1 cu_simd_900 tattler_cu_900
 
 views: $(foreach level,$(HANDOFF_LEVELS),$(REAL_BUILD)/views/$(level)/README.txt)
 	ls -l $(addprefix $(REAL_BUILD)/views/,$(HANDOFF_LEVELS))
