@@ -406,9 +406,10 @@ Each group holds two inverters and one gate of every other function that
 the table below gives for its level, and a lattice group adds the flop.
 ECO 1, the wake-latency change of the ECO'd top ``tattler_cu_eco1``, is made
 in metal on the top's spares. It takes four OR2 of the top
-(``spare_clock0_6``, ``spare_grid32_6``, ``spare_score0_6`` and
-``spare_score1_6``) and no spare of the partition, so the partition keeps
-all its spares and the top keeps those of the last column (R16).
+(``spare_grid32_6``, ``spare_score0_6``, ``spare_score1_6`` and
+``spare_issue0_6`` in release 1.2.1, with ``spare_clock0_6`` in place of the
+last in release 1.2) and no spare of the partition, so the partition keeps
+all its spares and the top keeps those of the last column (R16, R18).
 
 .. list-table:: Spares of each level (R15) and what ECO 1 leaves
    :header-rows: 1
@@ -551,7 +552,7 @@ in the level's own coordinates.
 The west channel of the top lies between ``u_simd0`` and ``u_simd1``, the
 east channel between ``u_simd2`` and ``u_simd3``.
 
-.. list-table:: Spare groups of ``tattler_cu`` (R15)
+.. list-table:: Spare groups of ``tattler_cu`` (R18, with the lattice groups where R15 put them)
    :header-rows: 1
 
    * - Group
@@ -632,18 +633,18 @@ east channel between ``u_simd2`` and ``u_simd3``.
    * - ``issue0`` to ``issue3``
      - over the issue logic
      - spine
-     - 151.794
-     - 159.840, 162.540, 192.780, 195.210
+     - 145.260
+     - 154.710, 157.140, 190.620, 193.050
    * - ``score0``, ``score1``
      - over the scoreboards
      - spine
-     - 145.260
-     - 156.330, 190.080
+     - 146.340
+     - 147.690, 187.380
    * - ``clock0``
      - over the clock control
      - spine
      - 137.376
-     - 189.810
+     - 181.440
 
 The four ``u_simd<s>`` are placements of one hardened block, ``cu_simd``.
 A fix inside the partition is therefore an ECO of that one layout, and it
@@ -682,10 +683,14 @@ Power
 -----
 
 The supplies are ``VDD`` and ``VSS``. Each is brought out as 51 vertical M9
-straps, 1.6 um wide and 244.37 um long, at a pitch of 5.4 um. The ``VSS``
-straps start at x = 1.2 um and the ``VDD`` straps at x = 3.9 um, so the two
-nets alternate every 2.7 um (R15). Connect every strap, because the block's
-drop analysis feeds the grid at all of them.
+straps, 1.6 um wide and 243.83 um long, from y = 0.261 um to y = 244.089 um,
+at a pitch of 5.4 um. The ``VSS`` straps start at x = 1.2 um and the ``VDD``
+straps at x = 3.9 um, so the two nets alternate every 2.7 um (R18). Connect
+every strap, because the block's drop analysis feeds the grid at all of
+them. No shape of either level lies outside its die, in the GDS, the DEF or
+the LEF, so you can abut the block and overlay its boundary. In releases up
+to 1.2 the M9 straps ran 9 nm past the north and south edges, and the top's
+outermost rows put rails, vias and cell shapes up to 23 nm past them.
 
 The static IR-drop limit of 2.5% per rail runs from the block's M9 pins to
 its cells. It is shared between the levels, because the drop inside a
@@ -792,10 +797,14 @@ agree with sign-off's within 2.1 ps (R10).
 Releases
 --------
 
-Every release has the same ports, pins, outline, budgets and RTL. Releases
-1.0.1 and 1.1 share one layout of each level. Release 1.2 lays both levels
-out again with spare cells, so its layouts, clock trees and figures are its
-own (R15), and these notes give them. Within a release, the base top and
+Every release has the same ports, signal pins, outline, budgets and RTL.
+Releases 1.0.1 and 1.1 share one layout of each level. Release 1.2 lays both
+levels out again with spare cells, so its layouts, clock trees and figures
+are its own (R15). Release 1.2.1 keeps the partition of release 1.2 byte for
+byte and lays the top out again with its rows one row inside the north and
+south edges, so that no shape lies past the die. Its signal pins are those
+of release 1.2, and its supply straps are 0.27 um shorter at each end
+(R18). These notes give the figures of release 1.2.1. Within a release, the base top and
 the ECO'd top differ only in the wake latency, the number of ``sclk`` cycles
 for which a SIMD's clock must have been enabled before the top sends it an
 op or a load row.
@@ -838,13 +847,28 @@ op or a load row.
      - 24 cycles
      - four spare OR2 gates rewired in metal (M2 to M6)
      - R17
+   * - 1.2.1
+     - ``5f80036``
+     - ``tattler_cu``
+     - 4 cycles
+     - 26 cycles
+     -
+     - R19
+   * - 1.2.1
+     - ``5f80036``
+     - ``tattler_cu_eco1``
+     - 2 cycles
+     - 24 cycles
+     - four spare OR2 gates rewired in metal (M2 to M7)
+     - R19
 
 You build a release from its own commit in a clean checkout with ``make
 signoff``, which writes each level's layout under ``build/LEVEL/final``,
 then ``make views``, which writes the hand-off views under
 ``build/views/LEVEL``. The ECO'd top of each release is built from the
 routed top of the same commit. Release 1.1 rebuilt from ``f64ec1e`` with the
-tools as installed gives the GDS and DEF checksums of R14. The layouts of
+tools as installed gives the GDS and DEF checksums of R14, and release 1.2
+rebuilt from ``a524b31`` those of R17. The layouts of
 releases 1.1 and 1.2 are not interchangeable: the ECO'd top of release 1.2
 uses the spares of the release 1.2 top, and the partition inside both tops
 of a release is the partition of that release.
