@@ -78,6 +78,11 @@ def parse_report(path, side):
         if text == "No paths found.":
             raise Unreadable(f"{where}: the report holds no path")
 
+        # The timer warns that sclk and refclk share no period once sclk is
+        # 1.11 ns; the crossing is constrained on its own
+        if text.startswith("[WARNING STA-1010] No common period was found between clocks"):
+            continue
+
         # Read a row of the path's table
         match = ROW.match(line)
         if not match or current is None:
