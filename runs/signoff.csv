@@ -51,6 +51,24 @@ tattler_cu,setup_slack_ns,0.159134
 tattler_cu,synth_cells,21206
 tattler_cu,timed_endpoints,33472
 tattler_cu,wire_length_um,311629
+tattler_cu_900,bench_cycles,2502
+tattler_cu_900,bench_fmas_per_kcycle,8000
+tattler_cu_900,bench_wake_op_cycles,24
+tattler_cu_900,bench_window_end_ns,2301
+tattler_cu_900,bench_window_start_ns,1466.3
+tattler_cu_900,cell_area_um2,5001.46
+tattler_cu_900,core_area_um2,67513.9
+tattler_cu_900,die_area_um2,67663.4
+tattler_cu_900,excepted_endpoints,2
+tattler_cu_900,exceptions,4
+tattler_cu_900,hold_slack_ns,0.013703
+tattler_cu_900,max_delays_ns,1.11
+tattler_cu_900,period_ns,1.11
+tattler_cu_900,power_mw,141.253
+tattler_cu_900,setup_slack_ns,0.03703
+tattler_cu_900,synth_cells,21146
+tattler_cu_900,timed_endpoints,33472
+tattler_cu_900,wire_length_um,314108
 tattler_cu_eco1,bench_cycles,2502
 tattler_cu_eco1,bench_fmas_per_kcycle,8000
 tattler_cu_eco1,bench_wake_op_cycles,24
