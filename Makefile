@@ -268,7 +268,7 @@ early-$(1): $$($(1)_EARLY)
 floorplan-rules-$(1): $$($(1)_DIR)/gp_checks/passed
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$($(1)_DIR)/gp_checks/$(1).def \
 		--config flow/$(1)/config.mk --platform $(PLATFORM_DIR) $$(foreach lef,$$(call level_lefs,$(1)),--lef $$(lef)) \
-		--spare-plan flow/$(1)/spares.tcl --spares $$($(1)_DIR)/gp_checks/spares.tsv
+		--spare-plan $$(or $$($(1)_SPARE_PLAN),flow/$(1)/spares.tcl) --spares $$($(1)_DIR)/gp_checks/spares.tsv
 
 LEVELS += $(1)
 endef

@@ -2233,8 +2233,10 @@ def main():
                              plan.environment() if plan else ())
         if plan:
             plan.resolve(config, arguments.config)
-        if config.get("DESIGN_NAME") != arguments.level:
-            raise Unreadable(f"{arguments.config}: DESIGN_NAME is {config.get('DESIGN_NAME')}")
+        # A grade level lays out the module of its base level
+        module = rules[arguments.level].get("design", arguments.level)
+        if config.get("DESIGN_NAME") != module:
+            raise Unreadable(f"{arguments.config}: DESIGN_NAME is {config.get('DESIGN_NAME')}, not {module}")
         lefs = arguments.lef
         if not lefs:
             if not platform.is_dir():
@@ -2251,8 +2253,8 @@ def main():
         progress(f"reading {arguments.def_file}")
         design = Design()
         design.read(arguments.def_file)
-        if design.name != arguments.level:
-            raise Unreadable(f"{arguments.def_file}: DESIGN is {design.name}")
+        if design.name != module:
+            raise Unreadable(f"{arguments.def_file}: DESIGN is {design.name}, not {module}")
         progress(f"{len(design.components)} components, {len(design.ports)} pins, {len(design.nets)} nets")
         check = Check(arguments.level, design, library, config, rules, plan, spare_listing)
     except (Unreadable, OSError, tomllib.TOMLDecodeError, KeyError, IndexError, ValueError) as error:

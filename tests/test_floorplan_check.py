@@ -179,9 +179,9 @@ def test_grade_level_takes_its_base_targets_and_bound(tmp_path):
     rules = rules.replace("utilization_max_pct = 53.0", "utilization_max_pct = 51.0")
     (tmp_path / "rules.toml").write_text(rules)
     config = tmp_path / "config.mk"
-    config.write_text(LEVELS["cu_simd"][0].read_text().replace("DESIGN_NAME = cu_simd", "DESIGN_NAME = cu_simd_900"))
+    config.write_text(LEVELS["cu_simd"][0].read_text())
     case = tmp_path / "grade.def"
-    case.write_text((CASES / "good.def").read_text().replace("DESIGN cu_simd ;", "DESIGN cu_simd_900 ;"))
+    case.write_text((CASES / "good.def").read_text())
     command = [sys.executable, str(SCRIPT), "--level", "cu_simd_900", "--config", str(config), "--def", str(case),
                "--rules", str(tmp_path / "rules.toml")]
     for lef in TECH_LEFS + LEVELS["cu_simd"][1]:

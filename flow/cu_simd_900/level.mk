@@ -27,6 +27,7 @@ cu_simd_900_VT = $(cu_simd_VT)
 cu_simd_900_EFFORT = $(cu_simd_EFFORT)
 cu_simd_900_CLOCKS = $(cu_simd_CLOCKS)
 cu_simd_900_SPARE_ARGS = $(cu_simd_SPARE_ARGS)
+cu_simd_900_SPARE_PLAN = flow/cu_simd/spares.tcl
 cu_simd_900_FLOORPLAN_FILES = flow/cu_simd_900/config.mk $(cu_simd_FLOORPLAN_FILES)
 cu_simd_900_PLACE_FILES = flow/cu_simd_900/config.mk flow/common/pin_places.tcl flow/cu_simd/pin_places.tcl $(cu_simd_PLACE_FILES)
 cu_simd_900_CTS_FILES = flow/cu_simd_900/config.mk $(cu_simd_CTS_FILES)

@@ -10,6 +10,7 @@ tattler_cu_900_EFFORT = $(tattler_cu_EFFORT)
 tattler_cu_900_CLOCKS = $(tattler_cu_CLOCKS)
 tattler_cu_900_SYNTH_SCRIPT = $(tattler_cu_SYNTH_SCRIPT)
 tattler_cu_900_SPARE_ARGS = $(tattler_cu_SPARE_ARGS)
+tattler_cu_900_SPARE_PLAN = flow/tattler_cu/spares.tcl
 
 # The grade's partition from its routed views. While there are none, as in
 # the landing checks, synthesis takes it as a box with the ports of its RTL
