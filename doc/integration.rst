@@ -794,6 +794,61 @@ because OpenSTA drops the setup and hold checks on a scan flop's D pin when
 its shift-mode slack is the one that is signed off. The functional reports
 agree with sign-off's within 2.1 ps (R10).
 
+900 MHz grade
+-------------
+
+The 900 MHz grade is a second build of the same design for a part that
+runs its compute units at 900.9 MHz (``sclk`` at 1.110 ns). Its top
+``tattler_cu_900`` drops into the slot of ``tattler_cu``: it has the same
+outline, ports, signal pins in the same places and on the same layers, pin
+order, supply straps and spare plan, and sign-off holds ports, pins, pin
+order and outline of both its levels to the 800 MHz levels (``frozen``,
+R20). Its partition ``cu_simd_900`` is a layout of its own, placed four
+times in the same places as ``cu_simd``. Both grades have the wake latency
+of 2 cycles of ECO 1, which the 900 MHz grade takes in as RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 800 MHz grade (``tattler_cu``, ``tattler_cu_eco1``)
+     - 900 MHz grade (``tattler_cu_900``)
+   * - ``sclk`` in ``func``
+     - 1.25 ns
+     - 1.110 ns
+   * - Port budgets
+     - as in "Timing"
+     - the same in ps (dispatch and ``srst_n`` 560, load return and store
+       625, completion 500, status 4,000 on ``refclk``)
+   * - Scan ports in ``func``
+     - 250 ps
+     - 222 ps, a fifth of the period
+   * - Mean ``sclk`` arrival at the top's registers, SS
+     - 368.5 ps
+     - 377.2 ps
+   * - Port registers' spread about the mean, SS
+     - 21.1 ps of 62.5 allowed
+     - 26.3 ps of 55.5 allowed
+   * - Power of a 128x64 and a 64x256 in the IR analysis (estimate)
+     - 2.29 and 4.5 mW
+     - 2.58 and 5.07 mW
+   * - Static IR drop VDD / VSS, partition and top (estimate)
+     - 0.43 / 0.53% and 0.43 / 0.56%
+     - 0.60 / 0.61% and 0.63 / 0.63%
+   * - Workload power of the CU (estimate)
+     - 125.9 mW
+     - 141.3 mW
+
+The grade's figures come from R20, which signed off both its levels in the
+project's build. The grade has no release yet, so take its views from a
+build of your own (``make signoff`` then ``make views``, which write them
+under ``build/views/cu_simd_900`` and ``build/views/tattler_cu_900``).
+
+The two grades share no layout. A fix inside the partition is an ECO of each
+grade's partition, made in each of the two layouts and going into all four
+placements of that grade alike, and a fix in the top is made on each top.
+The spares of each grade are its own, at the places of its own layout.
+
 Releases
 --------
 

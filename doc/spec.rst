@@ -1089,6 +1089,14 @@ timing report after the clock tree. It must keep the behaviour at every port
 cycle for cycle, so that the testbench passes unchanged, and it is made as a
 grade patch in ``eco/``.
 
+The first step closed both levels (R20). Synthesis against 1.110 ns took
+the partition's SLVT share from 3.6% to 5.4% and its LVT share from 8.3% to
+15.7%, and the top's SLVT share from 0.0% to 4.3%, so Vt selection on the
+failing cones was done by synthesis and repair and needed no step of its
+own. That costs about 6 uW of leakage in each partition and 20 uW at the
+top at the typical corner, and the idle share at 900 MHz is 13.6% against
+12.7% at 800 MHz. No grade patch was needed.
+
 One-lane variant
 ----------------
 
