@@ -222,6 +222,17 @@ stage-paths-$(1):
 		|| { tail -20 $$($(1)_DIR)/stage_paths/$$(STAGE).log; exit 1; }
 	grep "^stage paths:" $$($(1)_DIR)/stage_paths/$$(STAGE).log
 
+# Every shape of the floorplan inside the die: rows, taps, the power grid
+# and the pins, before any cell is placed
+.PHONY: die-shapes-floorplan-$(1)
+die-shapes-floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
+	mkdir -p $$($(1)_DIR)/floorplan_shapes
+	$$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl DEF_DB=$$< \
+		DEF_OUT=$$($(1)_DIR)/floorplan_shapes/$(1).def RUN_LOG_NAME_STEM=floorplan_def \
+		> $$($(1)_DIR)/floorplan_shapes/def.log 2>&1 || { tail -20 $$($(1)_DIR)/floorplan_shapes/def.log; exit 1; }
+	$(PYTHON) scripts/check_die_shapes.py --def $$($(1)_DIR)/floorplan_shapes/$(1).def \
+		$$(foreach lef,$$(call level_lefs,$(1)),--lef $$(lef))
+
 # Every shape of the final layout and of the level's abstract inside the die
 .PHONY: die-shapes-$(1)
 die-shapes-$(1): $$($(1)_DIR)/views/$(1).lef

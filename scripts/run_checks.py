@@ -20,6 +20,7 @@ STEPS = {
     "early-cu_simd_900": "make early-cu_simd_900 NUM_CORES={cores}",
     "early-tattler_cu_900": "make early-tattler_cu_900 NUM_CORES={cores}",
     "floorplan-rules": "make floorplan-rules-cu_simd floorplan-rules-cu_simd_900",
+    "floorplan-shapes-tattler_cu": "make die-shapes-floorplan-tattler_cu NUM_CORES={cores}",
 }
 
 
