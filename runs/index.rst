@@ -191,6 +191,36 @@ estimates.
      - 0
      - as R15 and R16
      - `R17 release 1.2 <r17_release_1_2.rst>`_
+   * - R18
+     - ``tattler_cu`` and ``tattler_cu_eco1``, rows inside the die
+     - SIGNOFF PASS at both, no shape past the die, release 1.2's pins
+     - +159.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 4,956 cells, 47,773 macros
+     - `R18 shapes inside the die <r18_shapes_inside_die.rst>`_
+   * - R19
+     - all three, release 1.2.1
+     - release bars, SIGNOFF PASS; views complete
+     - +159.1
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - as R18
+     - `R19 release 1.2.1 <r19_release_1_2_1.rst>`_
+   * - R20
+     - ``cu_simd_900`` and ``tattler_cu_900``, first layout
+     - SIGNOFF PASS at both, own checks 7 of 7
+     - +41.4 partition, +37.0 top
+     - 0
+     - +9.7 partition, +13.7 top
+     - 0
+     - 0
+     - 2,450 and 5,002 cells
+     - `R20 900 MHz grade <r20_grade_900_first_pass.rst>`_
 
 RTL freeze
 ----------
@@ -210,4 +240,5 @@ specification ("Clock gating and idle"), as a patch in ``eco/`` that is
 applied to a copy under ``build/``. The frozen RTL itself is unchanged.
 Release 1.2 lays both levels out again with spare cells (R15) and makes the
 same change from the same patches in metal alone on the new top (R16). The
-RTL is unchanged.
+RTL is unchanged. Release 1.2.1 changes no RTL. The 900 MHz grade builds
+from a copy with both ECO 1 patches and no patch of its own (R20).

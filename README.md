@@ -6,61 +6,74 @@ partitions (`cu_simd`, hardened once and placed four times), each with two
 FP32/INT32 lanes, banked VGPR files in eight 128x64 SRAMs and a four-stage
 fused multiply-add. The top (`tattler_cu`) holds the op buffer, issue and
 scoreboard, the credited load-return staging and the store path. The block is
-built on ASAP7 for 800 MHz and has 36 SRAM macros and 93,584 placed cells,
-with spare cells in both levels for fixes in metal alone.
+built on ASAP7 for 800 MHz and has 36 SRAM macros and 94,035 placed cells,
+with spare cells in both levels for fixes in metal alone. A 900 MHz grade
+(`cu_simd_900`, `tattler_cu_900`) of the same design takes the same slot.
 
 ![Routed top level: four partitions beside the spine, op buffer at the north end, load staging at the south end](doc/img/tattler_cu_routed.png)
 
-The picture shows the routed top of run R10 with its supply straps hidden and
+The picture shows the routed top of run R18 with its supply straps hidden and
 the partitions drawn as their abstracts. `make tattler_cu-picture` writes it
 from the final layout. `make cu_simd-picture` draws the routed partition
 with each unit's registers and the spare groups in colour
 (`doc/img/cu_simd_routed.png`), and `make tattler_cu-spares-picture` the
-top's spare groups (`doc/img/tattler_cu_spares.png`, R15).
+top's spare groups (`doc/img/tattler_cu_spares.png`, R15). The 900 MHz
+grade's routed levels are drawn in `doc/img/cu_simd_900_routed.png` and
+`doc/img/tattler_cu_900_routed.png` (R20).
 
 ## Status
 
-Both levels are **signed off** at the frozen outline with their spare cells.
-The whole sign-off of the partition `cu_simd` reads SIGNOFF PASS and that of
-the top `tattler_cu` reads SIGNOFF PASS with the partition's run passed on
-the same GDS and RTL (run R15). The ECO'd top `tattler_cu_eco1` (wake
-latency 2 cycles), made in metal alone on four of the top's spares, reads
-SIGNOFF PASS with its base layers, placement and clock tree unchanged (R16).
-The releases below passed their release bars from a clean checkout.
-`signoff/pending` is empty. The RTL is frozen as of commit `7e7c614`, with
-one change since (the scan ports, commit `436329e`), and the outlines are
-frozen at 94.176 x 116.64 um and 276.912 x 244.35 um.
+The 800 MHz grade is **signed off** at the frozen outline with its spare
+cells. Release 1.2.1 (run R19) keeps the partition of release 1.2 byte for
+byte and lays the top out again with no shape past its die and with the
+signal pins of release 1.2. The whole sign-off reads SIGNOFF PASS at
+`cu_simd`, `tattler_cu` (with the partition's run passed on the same GDS) and
+the ECO'd top `tattler_cu_eco1` (wake latency 2 cycles, made in metal alone
+on four of the top's spares). `signoff/pending` is empty.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained throughput | at least 8000 FMAs per kcycle | 8000 | bench `+test=workload`, R15 |
-| Partition setup and hold, SS and FF, both modes | no negative slack | +50.6 ps, +12.9 ps | R15 |
-| Top setup and hold, SS and FF, both modes | no negative slack | +111.4 ps, +13.5 ps | R15 |
-| Flat timing across the hierarchy | no negative slack | +50.6 ps setup, +12.9 ps hold | own check, R15 |
-| Partition cells (synthesis) | 48,000 setting, 1.5 times allowed | 14,796 | R15 |
-| Top cells of its own (synthesis) | 28,000 setting, 1.5 times allowed | 21,206 | R15 |
-| Placed cells of the CU | about 110,000 (early estimate) | 93,584 | R15 |
-| Partition utilization | 52% | 52.3% at the frozen outline, spares included | own check, R15 |
-| Spare cells | about 1% of the partition's cells, 1 to 2% of the top's | 156 in 10 groups (1.1%), 392 in 21 groups (1.9%) | R15 |
-| Die area | 10,985 um2 partition, 67,664 um2 top | 10,984.7 and 67,663.4 um2 | R15 |
-| Top aspect ratio | at most 1.3 | 1.13 | R15 |
-| Channel between partitions | at most 12 um | 11.04 um | R15 |
-| SLVT share | at most 32% | 3.6% partition, 0.0% top, 2.5% of the CU | own check, R15 |
-| Idle standard-cell power | at most 15% of full load | 12.2% (4.79 of 39.32 mW) | own check, R15 |
-| Static IR drop, partition (estimate) | 1.5% | 0.43% VDD, 0.53% VSS | R15 |
-| Static IR drop, top (estimate) | 1.0% | 0.43% VDD, 0.56% VSS | R15 |
-| Static IR drop, sum per rail (estimate) | 2.5% | 0.85% VDD, 1.09% VSS | own check, R15 |
-| Scan shift of one load at 100 MHz | | 6.72 us (longest chain 672 flops) | own check, R15 |
-| Dispatch to `cmp_done` of the first op after a wake | exactly 2 below the base top in the ECO'd top | 26 cycles (base top), 24 cycles (ECO'd top) | bench `+test=idle`, R15 and R16 |
-| ECO'd top: setup, hold, throughput | no negative slack, 8000 FMAs per kcycle | +111.7 ps, +13.5 ps, 8000 | R16 |
-| ECO'd top: cells added, removed, resized or moved | none (frozen base layers, placement and clock tree) | 0; 4 spares used, 22 nets routed again on M2 to M6 | R16 |
+The 900 MHz grade reads SIGNOFF PASS at `cu_simd_900` and `tattler_cu_900`
+(the top with the grade partition's passed run) and passes the own checks
+in the project's build (R20), but it has no release yet: the release run of
+all five levels from a clean checkout (release 1.3) has not been made. The
+RTL is frozen as of commit `7e7c614`, with one change since (the scan ports,
+commit `436329e`), and the outlines are frozen at 94.176 x 116.64 um and
+276.912 x 244.35 um for both grades.
+
+| Target | Limit | 800 MHz grade | Run | 900 MHz grade | Run |
+|---|---|---|---|---|---|
+| Clock `sclk` in `func` | | 1.25 ns | | 1.110 ns | |
+| Sustained throughput | at least 8000 FMAs per kcycle | 8000 | bench `+test=workload`, R18 | 8000 | R20 |
+| Partition setup and hold, SS and FF, both modes | no negative slack | +50.6 ps, +12.9 ps | R18 | +41.4 ps, +9.7 ps | R20 |
+| Top setup and hold, SS and FF, both modes | no negative slack | +159.1 ps, +13.6 ps | R18 | +37.0 ps, +13.7 ps | R20 |
+| Flat timing across the hierarchy | no negative slack | +50.6 ps setup, +12.9 ps hold | own check, R18 | +37.0 ps setup, +13.7 ps hold | own check, R20 |
+| Partition cells (synthesis) | 48,000 setting, 1.5 times allowed | 14,796 | R18 | 14,944 | R20 |
+| Top cells of its own (synthesis) | 28,000 setting, 1.5 times allowed | 21,206 | R18 | 21,146 | R20 |
+| Placed cells of the CU | about 110,000 (early estimate) | 94,035 | R18 | 96,247 | R20 |
+| Partition utilization | 52%, at most 53.0% for the 900 MHz grade | 52.3% at the frozen outline, spares included | own check, R18 | 52.3% at the frozen outline | own check, R20 |
+| Spare cells | about 1% of the partition's cells, 1 to 2% of the top's | 156 in 10 groups, 392 in 21 groups | R18 | the same plan and counts | R20 |
+| Die area | 10,985 um2 partition, 67,664 um2 top | 10,984.7 and 67,663.4 um2 | R18 | the same | R20 |
+| Shapes past the die | none, in DEF, GDS and LEF | none at both levels | own check, R18 | none at both levels | R20 |
+| Top aspect ratio | at most 1.3 | 1.13 | R18 | 1.13 | R20 |
+| Channel between partitions | at most 12 um | 11.04 um | R18 | 11.04 um | R20 |
+| SLVT share | at most 32% a level and over the CU | 3.6% partition, 0.0% top, 2.5% of the CU | own check, R18 | 5.4%, 4.3%, 5.0% | own check, R20 |
+| Idle standard-cell power | at most 15% of full load | 12.7% (5.01 of 39.57 mW) | own check, R18 | 13.6% (6.04 of 44.59 mW) at 900 MHz | own check, R20 |
+| Static IR drop, partition (estimate) | 1.5% | 0.43% VDD, 0.53% VSS | R18 | 0.60% VDD, 0.61% VSS | R20 |
+| Static IR drop, top (estimate) | 1.0% | 0.43% VDD, 0.56% VSS | R18 | 0.63% VDD, 0.63% VSS | R20 |
+| Static IR drop, sum per rail (estimate) | 2.5% | 0.85% VDD, 1.09% VSS | own check, R18 | 1.23% VDD, 1.23% VSS | own check, R20 |
+| Scan shift of one load at 100 MHz | | 6.72 us (longest chain 672 flops) | own check, R18 | 6.72 us (longest chain 672 flops) | own check, R20 |
+| Dispatch to `cmp_done` of the first op after a wake | 26 cycles in the base top, 24 in the ECO'd top and the 900 MHz grade | 26 cycles (base top), 24 cycles (ECO'd top) | bench `+test=idle`, R18 | 24 cycles | R20 |
+| ECO'd top: setup, hold, throughput | no negative slack, 8000 FMAs per kcycle | +159.1 ps, +13.6 ps, 8000 | R18 | | |
+| ECO'd top: cells added, removed, resized or moved | none (frozen base layers, placement and clock tree) | 0; 4 spares used, 22 nets routed again on M2 to M7 | R18 | | |
+| Slot of the 900 MHz grade | ports, pins, pin order and outline of the 800 MHz levels | | | unchanged at both levels (`frozen`) | R20 |
 
 The IR and power figures are estimates, because the SRAM views are typical
 only. Sign-off takes the macros' power from those views (2.29 mW for each
-128x64, above the 1.8 mW that the specification budgets, and 2.28 mW for
-each 64x256, to which the top's configuration adds the 2.22 mW that is
-missing from its 4.5 mW budget). Paths through the SRAMs are timed with a
-10% derate on those typical-only views.
+128x64 at 1.25 ns, above the 1.8 mW that the specification budgets, and
+2.28 mW for each 64x256, to which the top's configuration adds the 2.22 mW
+that is missing from its 4.5 mW budget). At 1.110 ns the views give about
+2.58 mW for each 128x64, above the 2.03 mW budget, and the 900 MHz top adds
+2.50 mW to each 64x256 for its 5.07 mW budget. Paths through the SRAMs are
+timed with a 10% derate on those typical-only views.
 
 ## Releases
 
@@ -73,6 +86,7 @@ it off from a clean checkout. The repository holds no tags.
 | 1.0.1 | `678b550` | R12 | the same layouts, the top's views complete, repeatable GDS |
 | 1.1 | `f64ec1e` | R14 | release 1.0.1 and the ECO'd top with a wake latency of 2 cycles |
 | 1.2 | `a524b31` | R17 | both levels with spare cells, and the ECO'd top made in metal alone on four of them |
+| 1.2.1 | `5f80036` | R19 | release 1.2's partition, the top with no shape past its die and release 1.2's pins, and the ECO'd top made again on it |
 
 Run R11 rebuilt release 1.0 with `make signoff NUM_CORES=6` (SIGNOFF PASS at
 both levels, own checks 7 of 7), then ran `signoff run signoff/NAME.toml
@@ -114,16 +128,24 @@ before the scan chains are stitched and the gates after global placement.
 The ECO stage runs in its metal-only mode (`ECO_MODE=metal`, the default),
 and the release 1.1 mode stays behind `ECO_MODE=cell`.
 
+Release 1.2.1 keeps the RTL, constraints in effect, outlines, spare plan and
+limits of release 1.2 and its partition byte for byte. The top is laid out
+again with its rows one row inside the north and south edges, so that no
+rail, cell, via or strap lies past the die in the DEF, GDS or LEF, with its
+signal pins where release 1.2 put them (R18). The constraint files read
+the functional period from `SCLK_FUNC_PERIOD` (1,250 ps unless set), which
+left both synthesized netlists byte for byte the same. The ECO level is made
+again in metal alone on four spares of the new top. Run R19 rebuilt it from
+a clean checkout of `5f80036` in 113 minutes: `make signoff` (SIGNOFF PASS at
+the three levels, own checks 7 of 7 on both tops), `--release` at the three
+levels (SIGNOFF PASS, 29, 30 and 31 checks passed) and `make views`, with the
+partition's GDS equal to R17's and the top's and ECO'd top's to R18's.
+
 You build a release from its own commit in a clean checkout, with `make
-signoff` and then `make views`. Release 1.1 stays buildable from `f64ec1e`
-with the tools as installed: rebuilt there, its partition, top and ECO'd top
-gave the GDS and DEF checksums of R14. The layouts of a release belong to
-its own commit: `build/cu_simd/final`, `build/tattler_cu/final` and
-`build/tattler_cu_eco1/final` of release 1.1 hold no spares, and those of
-release 1.2 do. *Tattler-CU integration notes* ("Releases") says which top
-has which wake latency. Run R17 records the release run of release 1.2: the
-three levels passed the release bars from a clean checkout of `a524b31`,
-with the GDS of R15 and R16 byte for byte.
+signoff` and then `make views`. The layouts of a release belong to its own
+commit. Release 1.2 rebuilt from `a524b31` with the tools as installed
+gave the GDS checksums of R17 at all three levels (R19). *Tattler-CU integration notes* ("Releases") says which top has
+which wake latency and which shapes moved in release 1.2.1.
 
 ### What is closed and what is open
 
@@ -132,53 +154,55 @@ Closed in release 1.0: the top's hold buffers fixed at their causes (about
 with no chain of the CU longer than a partition's, the top's VDD drop down
 to 0.42% of its 1.0% share with the staging macros' budgeted power, tests
 for every mutant that survived, and the planned sizes corrected to the
-measured ones. The partition's hold buffers are explained in R09. Closed in
-release 1.0.1: the top's hand-off views, a repeatable GDS, the picture of
-the routed partition, the worst paths of each sign-off run in its record,
-and the wake-latency mutant in the design's own bench. Closed in release
-1.1: the wake latency of 2 cycles as a scripted ECO on the routed top,
-reviewed before it was written (design review, rows E1 to E8), signed off
-with its own configuration and with no start cell moved. Closed in release
-1.2: spare cells in both levels (design review, rows S1 to S5), counted and
-placed by a stage that the floorplan check verifies, the wake-latency ECO in
-metal alone with `base_layers` frozen, the ECO stage's list of every net
-whose wiring changed and its whole-top timing in both modes, and both of its
-stops run (a missing function, and a timing miss, R16).
+measured ones. Closed in release 1.0.1: the top's hand-off views, a
+repeatable GDS, the picture of the routed partition, the worst paths of each
+sign-off run in its record, and the wake-latency mutant in the design's own
+bench. Closed in release 1.1: the wake latency of 2 cycles as a scripted ECO
+on the routed top (design review, rows E1 to E8). Closed in release 1.2:
+spare cells in both levels (design review, rows S1 to S5) and the
+wake-latency ECO in metal alone. Closed in release 1.2.1: no shape of either
+level past its die in the DEF, GDS or LEF, with a check in the floorplan
+rules (CI) and one on each final layout and abstract in `make signoff`; the
+top's signal pins kept where release 1.2 put them; the ECO level's patch
+search and edit stage following the content of their inputs; and the
+idle-power check listing the drivers without parasitics by class, annotating
+one-pin nets at zero and failing on any other unannotated driver.
 
 Open or weak:
 
+- Release 1.3, the release run of all five levels from a clean checkout
+  with `--release` at each and the views, has not been made. The 900 MHz
+  grade's sign-off, own checks and views ran in the project's build (R20),
+  where the 800 MHz levels are those of release 1.2.1.
+- The 900 MHz grade closed at its first layout after synthesis against
+  1.110 ns, so no Vt, sizing, clock-advance or RTL step of the plan's order
+  was needed or tried. Its margins are small: +41.4 ps setup and +9.7 ps
+  hold in the partition (a port input register), +37.0 ps setup at the top.
+  Its layouts were built with `NUM_CORES=4`, and a release run at another
+  thread count lays them out anew, with other figures.
+- The landing checks look for shapes past the die in the partitions'
+  placed DEFs and in the top's floorplan, since the top is not placed there.
+  The final DEF, GDS and abstract of every level are checked in `make
+  signoff`.
 - The partition clock gate's test enable held high is caught only by the
-  clock-gate checks in `tb/internal`, because no port can see it: a gate
-  that passes every edge only lets the sleeping SIMD's registers take clocks
-  with nothing to do, which changes power but no value at a port. Sign-off
+  clock-gate checks in `tb/internal`, because no port can see it. Sign-off
   allows no hierarchical reference in the design's own bench, so these
   checks run as an extra bench, which does not count at a release. The
   partition's load-row wait mutant is shown equivalent by `make
-  load-wait-proof` (a proof by SymbiYosys, since the equivalence checker
-  gave no answer) and by sign-off's own analysis.
-- The top carries 2,320 hold buffers (R15), most of them on the registers
-  behind the input ports. Their port budget's minimum of 0 and the 5%
-  derate on a clock tree of about 340 ps leave about 30 ps to buffer on
-  each bit, and the count moves by a few hundred between layouts that
-  differ only in placement.
-- Hold at the fast corner is met by +13.5 ps at the top and +12.9 ps in the
-  partition.
-- The top's setup margin fell from +212.1 ps to +111.4 ps in R15. The top is
-  synthesized against the partition's timing view, which the new partition
-  layout changed, and the new netlist takes `srst_n` to
-  `u_load.credit_due` through two more gates. The spares are not on the
-  path.
+  load-wait-proof` and by sign-off's own analysis.
+- The top carries 2,030 hold buffers after the tree (R18, 2,345 in the
+  900 MHz top), most of them on the registers behind the input ports, and
+  the count moves by a few hundred between layouts that differ only in
+  placement.
+- The idle share of the 800 MHz CU rose from 12.2% (R17) to 12.7% (R18)
+  with the new top layout. The cause was not examined.
 - The ECO stage finds the patch by random simulation of both netlists,
   which proves nothing by itself. Sign-off's equivalence check on the ECO'd
-  top is the proof. The mapping of a new register onto a spare flop has run
-  only in its test, and the cell mode has not run on the release 1.2 top.
+  top is the proof. The cell mode has not run on the release 1.2.1 top.
 - The spare mix has no multiplexer, because the library has none, and a
   change that needs more flops than the 14 spare flops of the top (6 in the
   partition) cannot be made in metal. The tie cells' fanout of 12 is the
-  project's own limit, because neither the SDC nor the library sets one.
-- The ECO level's patch and edit rules follow the top's final files by
-  date, so a rebuild of an unchanged top runs the patch search again (about
-  2.5 minutes) without changing its result.
+  project's own limit.
 - The hand-off's shift-mode timing reports read more slack than sign-off,
   because OpenSTA drops the checks on a scan flop's D pin when `scan_en` is
   held at 1. The views' README says so.
@@ -193,21 +217,26 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: model and script tests, bench, coverage and mutants of each configuration (the ECO'd top's too), the load-row wait proof, the partition through global placement with its equivalence proof, early sign-off of both levels, floorplan rules |
+| `make test` | the landing checks: model and script tests, bench, coverage and mutants of each configuration (the ECO'd top's and both 900 MHz levels' too), the load-row wait proof, the partition through global placement with its equivalence proof, early sign-off of every level, floorplan rules of both partitions, the top's floorplan checked for shapes past the die |
 | `make place` | the partition through placement |
 | `make tattler_cu-place` | the top through placement |
 | `make ci` | the partition through global placement and the equivalence proof |
-| `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks, then the ECO'd top from the routed top, its sign-off and own checks |
+| `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks, then the ECO'd top from the routed top, its sign-off and own checks, then the 900 MHz grade (`make signoff-grade_900`) |
 | `make tattler_cu_eco1-eco` | the ECO stage alone: patch, synthesize, compare, rewire the spares and route the changed nets of the routed top |
 | `make tattler_cu_eco1-timing-stop` | shows the ECO stage stopping on a timing miss, at a margin of 1,000 ps |
+| `make own-checks-grade_900` | the own checks on the 900 MHz grade, with its simulations at 1.110 ns |
+| `make stage-paths-LEVEL STAGE=4_cts` | the worst setup and hold paths of each path class at a stage (`3_place` or `4_cts`) |
 | `make spare-plan-LEVEL` | writes the level's spare mix (`flow/LEVEL/spare_mix.tcl`) from its synthesized netlist |
-| `make floorplan-rules-LEVEL` | the floorplan check on the globally placed level, spare groups included |
+| `make floorplan-rules-LEVEL` | the floorplan check on the globally placed level, spare groups and shapes past the die included |
 | `make spares-final-LEVEL` | checks that every spare and tie cell of the final layout has the master, place and orientation it had after global placement (`make signoff` runs it for each level) |
+| `make die-shapes-LEVEL` | checks that no shape of the final DEF, GDS or abstract lies past the die (`make signoff` runs it for each level) |
 | `make views` | the hand-off views of each level under `build/views/`, after `make signoff` |
 | `make cell-counts` | the placed cells of each routed level and of the whole CU |
 
-Runs repeat exactly at a fixed thread count. The layouts of release 1.2 were
-built with `NUM_CORES=8`.
+Runs repeat exactly at a fixed thread count. The layouts of releases 1.2
+and 1.2.1 were built with `NUM_CORES=8`, and the 900 MHz grade of R20 with
+`NUM_CORES=4`. `scripts/pin_places.py` wrote the committed pin lists
+(`flow/LEVEL/pin_places.tcl`) from the routed DEFs of release 1.2.
 
 The design is described in `doc/spec.rst` and its ports in
 `doc/interface.rst`. The review table is `doc/design_review.rst`, the memory
