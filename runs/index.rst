@@ -221,6 +221,16 @@ estimates.
      - 0
      - 2,450 and 5,002 cells
      - `R20 900 MHz grade <r20_grade_900_first_pass.rst>`_
+   * - R21
+     - ``cu_simd_900`` and ``tattler_cu_900``, clean checkout at eight threads
+     - SIGNOFF PASS at both, own checks 7 of 7, GDS equal to R20
+     - as R20
+     - 0
+     - as R20
+     - 0
+     - 0
+     - as R20
+     - `R21 900 MHz grade rebuilt <r21_grade_900_clean_rebuild.rst>`_
 
 RTL freeze
 ----------

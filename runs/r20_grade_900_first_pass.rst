@@ -400,5 +400,5 @@ says (``scan_en`` held at 1).
      - 3,371,298
 
 Not done here: the release run of the five levels from a clean checkout
-(release 1.3). The grade's layouts were built with ``NUM_CORES=4``, so a
-release run at another thread count lays them out anew.
+(release 1.3). R21 built the grade again from a clean checkout with
+``NUM_CORES=8``.

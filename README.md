@@ -178,8 +178,8 @@ Open or weak:
   1.110 ns, so no Vt, sizing, clock-advance or RTL step of the plan's order
   was needed or tried. Its margins are small: +41.4 ps setup and +9.7 ps
   hold in the partition (a port input register), +37.0 ps setup at the top.
-  Its layouts were built with `NUM_CORES=4`, and a release run at another
-  thread count lays them out anew, with other figures.
+  Its layouts were built with `NUM_CORES=4` (R20), and a clean checkout
+  built them again with `NUM_CORES=8` to the same GDS bytes (R21).
 - The landing checks look for shapes past the die in the partitions'
   placed DEFs and in the top's floorplan, since the top is not placed there.
   The final DEF, GDS and abstract of every level are checked in `make
@@ -234,8 +234,8 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make cell-counts` | the placed cells of each routed level and of the whole CU |
 
 Runs repeat exactly at a fixed thread count. The layouts of releases 1.2
-and 1.2.1 were built with `NUM_CORES=8`, and the 900 MHz grade of R20 with
-`NUM_CORES=4`. `scripts/pin_places.py` wrote the committed pin lists
+and 1.2.1 were built with `NUM_CORES=8`. The 900 MHz grade gave the same
+layouts with `NUM_CORES=4` (R20) and `NUM_CORES=8` (R21). `scripts/pin_places.py` wrote the committed pin lists
 (`flow/LEVEL/pin_places.tcl`) from the routed DEFs of release 1.2.
 
 The design is described in `doc/spec.rst` and its ports in
