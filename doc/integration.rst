@@ -10,8 +10,10 @@ the block in the chip.
 
 Figures name the run that produced them, and the run records describe each
 run. Layout figures of both levels come from run R15, which laid out the
-partition and the top of release 1.2 with their spare cells. Figures that
-rest on the typical-only SRAM views are marked as estimates.
+partition and the top of release 1.2 with their spare cells, and from R18,
+which laid the top of release 1.2.1 out again with the same pins, where the
+top's figures changed. Figures that rest on the typical-only SRAM views are
+marked as estimates.
 
 Pins
 ----
@@ -153,21 +155,21 @@ mean at any of the three corners.
      - Slew at TT
      - Run
    * - ``tattler_cu``, ``sclk``
-     - 341.8 ps
-     - 255.0 ps
-     - 206.0 ps
-     - 31.3 ps
-     - 24.0 ps
-     - 30.0 ps
-     - R15
+     - 368.5 ps
+     - 275.0 ps
+     - 222.6 ps
+     - 32.0 ps
+     - 21.1 ps
+     -
+     - R18
    * - ``tattler_cu``, ``refclk``
-     - 50.3 ps
-     - 35.3 ps
-     - 27.4 ps
+     - 68.3 ps
+     - 48.7 ps
+     - 38.3 ps
      -
-     - 0.6 ps
      -
-     - R15
+     -
+     - R18
    * - ``cu_simd``, ``sclk`` from its own clock pin
      - 282.9 ps
      - 203.7 ps
@@ -179,7 +181,8 @@ mean at any of the three corners.
 
 Each partition's registers are clocked through the top's tree and then their
 own. Flat timing across both levels meets setup by 50.6 ps and hold by
-12.9 ps (own check, R15).
+12.9 ps (own check, R18). R18 did not record the top's clock slew or the
+``refclk`` port skew, which were 30.0 ps and 0.6 ps in R15.
 
 Port budgets
 ------------
@@ -713,12 +716,12 @@ partition adds to the drop in the top in front of it.
      - 1.0%
      - 0.43%
      - 0.56%
-     - R15
+     - R18
    * - Both levels
      - 2.5%
      - 0.85%
      - 1.09%
-     - own check, R15
+     - own check, R18
    * - Left of the 2.5%
      -
      - 1.65%
@@ -748,8 +751,8 @@ derate on the macros' arcs. These figures rest on it and are estimates:
 
 - every timing path into and out of an SRAM, and the read cycle of the
   register files in particular,
-- the power of the macros, and with it the workload power of 125.6 mW at the
-  typical corner (R15), of which 120.9 mW is in the partitions and SRAMs,
+- the power of the macros, and with it the workload power of 125.9 mW at the
+  typical corner (R18), of which 120.9 mW is in the partitions and SRAMs,
 - every IR drop above.
 
 Hand-off views
