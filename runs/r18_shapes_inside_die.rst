@@ -1,5 +1,5 @@
 R18 shapes inside the die, content-driven ECO rebuild, idle-power annotation
-===========================================================================
+============================================================================
 
 The top's layout of release 1.2 had shapes past its die, which an abutting
 block would overlap. This run finds them, fixes their cause, lays the top
