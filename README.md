@@ -195,7 +195,14 @@ Open or weak:
   the count moves by a few hundred between layouts that differ only in
   placement.
 - The idle share of the 800 MHz CU rose from 12.2% (R17) to 12.7% (R18)
-  with the new top layout. The cause was not examined.
+  with the new top layout. The own check's groups put the rise in the clock
+  network: idle clock power 3.05 to 3.34 mW, the rest 0.06 mW lower. The
+  tree logs of the two top layouts show the same 6,955 `sclk` sinks driven by
+  1,096 clock buffers in R18 against 955 in R17, 14,236 against 12,282 um of
+  clock wire, one level more and latencies 27 to 33 ps longer. Why the tree
+  builder made the larger tree from the new placement was not examined, and
+  no change was tried. The 900 MHz top's tree has 1,061 buffers and
+  13,283 um (R20).
 - The ECO stage finds the patch by random simulation of both netlists,
   which proves nothing by itself. Sign-off's equivalence check on the ECO'd
   top is the proof. The cell mode has not run on the release 1.2.1 top.
