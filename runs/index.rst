@@ -231,6 +231,16 @@ estimates.
      - 0
      - as R20
      - `R21 900 MHz grade rebuilt <r21_grade_900_clean_rebuild.rst>`_
+   * - R22
+     - all five, release 1.3
+     - release bars, SIGNOFF PASS; views complete
+     - as R19 and R20
+     - 0
+     - as R19 and R20
+     - 0
+     - 0
+     - as R19 and R20
+     - `R22 release 1.3 <r22_release_1_3.rst>`_
 
 RTL freeze
 ----------
@@ -251,4 +261,5 @@ applied to a copy under ``build/``. The frozen RTL itself is unchanged.
 Release 1.2 lays both levels out again with spare cells (R15) and makes the
 same change from the same patches in metal alone on the new top (R16). The
 RTL is unchanged. Release 1.2.1 changes no RTL. The 900 MHz grade builds
-from a copy with both ECO 1 patches and no patch of its own (R20).
+from a copy with both ECO 1 patches and no patch of its own (R20), and
+release 1.3 changes no RTL (R22).
