@@ -458,8 +458,8 @@ and its slack of R17.
        ``tattler_cu`` and ``tattler_cu_eco1`` are rebuilt with the GDS of
        their last release.
      - The release run's GDS checksums of the three 800 MHz levels against
-       R17, and ``equiv`` and ``bench`` at both grade levels on the patched
-       copy
+       their last release, 1.2.1 (R19), and ``equiv`` and ``bench`` at both
+       grade levels on the patched copy: R20 and release 1.3 (R22)
    * - G2
      - A closure step judged at placement, with ideal clocks, misses what
        the clock tree adds. After the tree the capture clocks of R17's worst
@@ -480,7 +480,7 @@ and its slack of R17.
        The 50 ps covers the 48 ps of the partition's worst path but not the
        51 ps of ``s1_sum[22]``, so the post-tree figure decides.
      - Each closure trial's post-tree setup at SS and hold at FF in its run
-       record
+       record: R20, whose first trial closed
    * - G3
      - The top fails on more than one ``srst_n`` path. At 1.110 ns
        ``u_load.credit_due[5]`` reads 111.4 - 140 = -28.6 ps,
@@ -501,7 +501,8 @@ and its slack of R17.
        grade's closure, and the paths close by placement, sizing and Vt.
        The grade's locked limits hold ``srst_n`` at 560 ps.
      - The port budget check of ``sdc`` on ``srst_n`` against the grade's
-       locked limits, and ``slack`` (setup at SS) on ``tattler_cu_900``
+       locked limits, and ``slack`` (setup at SS) on ``tattler_cu_900``: R20
+       and release 1.3 (R22)
    * - G4
      - Minor points. SLVT over the CU alone would let a partition reach 40%
        while the CU reads 0.40 x 4 x 16,318 / 93,584 = 27.9% (R15's placed
@@ -533,4 +534,5 @@ and its slack of R17.
        in ``goals``, ``constrained`` and the recorded ``max_delays_ns``
        (1.11) on the crossing, ``clocks`` on the window, ``sdc`` on the scan
        ports, ``frozen`` at both grade levels, and the floorplan figures
-       check's utilization in each trial's record
+       check's utilization in each trial's record: R20 and release 1.3
+       (R22)

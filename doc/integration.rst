@@ -843,9 +843,10 @@ of 2 cycles of ECO 1, which the 900 MHz grade takes in as RTL.
      - 141.3 mW
 
 The grade's figures come from R20, which signed off both its levels in the
-project's build. The grade has no release yet, so take its views from a
-build of your own (``make signoff`` then ``make views``, which write them
-under ``build/views/cu_simd_900`` and ``build/views/tattler_cu_900``).
+project's build, and release 1.3 (R22) gave them again from a clean
+checkout of ``2235661`` on the same GDS. Its views are those of release 1.3,
+written by ``make views`` under ``build/views/cu_simd_900`` and
+``build/views/tattler_cu_900``.
 
 The two grades share no layout. A fix inside the partition is an ECO of each
 grade's partition, made in each of the two layouts and going into all four
@@ -855,14 +856,18 @@ The spares of each grade are its own, at the places of its own layout.
 Releases
 --------
 
-Every release has the same ports, signal pins, outline, budgets and RTL.
+The 800 MHz levels of every release have the same ports, signal pins,
+outline, budgets and RTL.
 Releases 1.0.1 and 1.1 share one layout of each level. Release 1.2 lays both
 levels out again with spare cells, so its layouts, clock trees and figures
 are its own (R15). Release 1.2.1 keeps the partition of release 1.2 byte for
 byte and lays the top out again with its rows one row inside the north and
 south edges, so that no shape lies past the die. Its signal pins are those
 of release 1.2, and its supply straps are 0.27 um shorter at each end
-(R18). These notes give the figures of release 1.2.1. Within a release, the base top and
+(R18). Release 1.3 keeps the three levels of release 1.2.1 byte for byte and
+adds the 900 MHz grade (section "900 MHz grade"), whose port budgets are the
+same in picoseconds. These notes give the figures of release 1.2.1, which
+are also those of release 1.3's 800 MHz levels. Within a release, the base top and
 the ECO'd top differ only in the wake latency, the number of ``sclk`` cycles
 for which a SIMD's clock must have been enabled before the top sends it an
 op or a load row.
@@ -919,6 +924,20 @@ op or a load row.
      - 24 cycles
      - four spare OR2 gates rewired in metal (M2 to M7)
      - R19
+   * - 1.3
+     - ``2235661``
+     - ``tattler_cu`` and ``tattler_cu_eco1``
+     - 4 and 2 cycles
+     - 26 and 24 cycles
+     - the layouts of release 1.2.1, byte for byte
+     - R22
+   * - 1.3
+     - ``2235661``
+     - ``tattler_cu_900``
+     - 2 cycles
+     - 24 cycles
+     - in the RTL copy of the 900 MHz grade, from the ECO 1 patches
+     - R22
 
 You build a release from its own commit in a clean checkout with ``make
 signoff``, which writes each level's layout under ``build/LEVEL/final``,
@@ -926,7 +945,8 @@ then ``make views``, which writes the hand-off views under
 ``build/views/LEVEL``. The ECO'd top of each release is built from the
 routed top of the same commit. Release 1.1 rebuilt from ``f64ec1e`` with the
 tools as installed gives the GDS and DEF checksums of R14, and release 1.2
-rebuilt from ``a524b31`` those of R17. The layouts of
+rebuilt from ``a524b31`` those of R17, and release 1.2.1 rebuilt from
+``5f80036`` those of R19 (R22). The layouts of
 releases 1.1 and 1.2 are not interchangeable: the ECO'd top of release 1.2
 uses the spares of the release 1.2 top, and the partition inside both tops
 of a release is the partition of that release.

@@ -31,10 +31,12 @@ signal pins of release 1.2. The whole sign-off reads SIGNOFF PASS at
 the ECO'd top `tattler_cu_eco1` (wake latency 2 cycles, made in metal alone
 on four of the top's spares). `signoff/pending` is empty.
 
-The 900 MHz grade reads SIGNOFF PASS at `cu_simd_900` and `tattler_cu_900`
-(the top with the grade partition's passed run) and passes the own checks
-in the project's build (R20), but it has no release yet: the release run of
-all five levels from a clean checkout (release 1.3) has not been made. The
+The 900 MHz grade is **signed off** and released. Release 1.3 (run R22)
+adds it beside release 1.2.1, whose three levels it rebuilds byte for byte:
+a clean checkout of `2235661` read SIGNOFF PASS at all five levels, at
+`cu_simd_900` and `tattler_cu_900` (the top with the grade partition's passed
+run) as well, passed the own checks on both 800 MHz tops and on the grade,
+passed `--release` at each level and wrote the views of all five. The
 RTL is frozen as of commit `7e7c614`, with one change since (the scan ports,
 commit `436329e`), and the outlines are frozen at 94.176 x 116.64 um and
 276.912 x 244.35 um for both grades.
@@ -66,7 +68,9 @@ commit `436329e`), and the outlines are frozen at 94.176 x 116.64 um and
 | ECO'd top: cells added, removed, resized or moved | none (frozen base layers, placement and clock tree) | 0; 4 spares used, 22 nets routed again on M2 to M7 | R18 | | |
 | Slot of the 900 MHz grade | ports, pins, pin order and outline of the 800 MHz levels | | | unchanged at both levels (`frozen`) | R20 |
 
-The IR and power figures are estimates, because the SRAM views are typical
+Release 1.3 (R22) gave every sign-off and own-check figure of both
+columns again from a clean checkout, on the same GDS. The IR and power
+figures are estimates, because the SRAM views are typical
 only. Sign-off takes the macros' power from those views (2.29 mW for each
 128x64 at 1.25 ns, above the 1.8 mW that the specification budgets, and
 2.28 mW for each 64x256, to which the top's configuration adds the 2.22 mW
@@ -87,6 +91,7 @@ it off from a clean checkout. The repository holds no tags.
 | 1.1 | `f64ec1e` | R14 | release 1.0.1 and the ECO'd top with a wake latency of 2 cycles |
 | 1.2 | `a524b31` | R17 | both levels with spare cells, and the ECO'd top made in metal alone on four of them |
 | 1.2.1 | `5f80036` | R19 | release 1.2's partition, the top with no shape past its die and release 1.2's pins, and the ECO'd top made again on it |
+| 1.3 | `2235661` | R22 | release 1.2.1's three levels byte for byte, and the 900 MHz grade `cu_simd_900` and `tattler_cu_900` in the same slot |
 
 Run R11 rebuilt release 1.0 with `make signoff NUM_CORES=6` (SIGNOFF PASS at
 both levels, own checks 7 of 7), then ran `signoff run signoff/NAME.toml
@@ -141,10 +146,24 @@ the three levels, own checks 7 of 7 on both tops), `--release` at the three
 levels (SIGNOFF PASS, 29, 30 and 31 checks passed) and `make views`, with the
 partition's GDS equal to R17's and the top's and ECO'd top's to R18's.
 
+Release 1.3 adds the 900 MHz grade, a second layout of the partition and
+the top closed at 1.110 ns from a copy of the RTL and bench with the ECO 1
+patches (wake latency 2 cycles), with the ports, pins, pin order, outline,
+macros and spare plan of the 800 MHz levels (R20). Its constraint files are
+the 800 MHz ones with `SCLK_FUNC_PERIOD=1110`. Run R22 rebuilt it from a
+clean checkout of `2235661` in 127 minutes (`NUM_CORES=8`, sign-off `-j
+12`): `make signoff` (SIGNOFF PASS at the five levels, own checks 7 of 7 on
+both 800 MHz tops and on the grade, spares unchanged and no shape past the
+die at all five), `--release` at the five levels (SIGNOFF PASS, 29, 30, 31,
+30 and 31 checks passed) and `make views`, five levels complete. The GDS and
+DEF of the three 800 MHz levels equal release 1.2.1's (R19), and those of
+the grade equal R20's.
+
 You build a release from its own commit in a clean checkout, with `make
 signoff` and then `make views`. The layouts of a release belong to its own
 commit. Release 1.2 rebuilt from `a524b31` with the tools as installed
-gave the GDS checksums of R17 at all three levels (R19). *Tattler-CU integration notes* ("Releases") says which top has
+gave the GDS checksums of R17 at all three levels (R19), and release
+1.2.1 rebuilt from `5f80036` those of R19 at all three levels (R22). *Tattler-CU integration notes* ("Releases") says which top has
 which wake latency and which shapes moved in release 1.2.1.
 
 ### What is closed and what is open
@@ -166,20 +185,21 @@ rules (CI) and one on each final layout and abstract in `make signoff`; the
 top's signal pins kept where release 1.2 put them; the ECO level's patch
 search and edit stage following the content of their inputs; and the
 idle-power check listing the drivers without parasitics by class, annotating
-one-pin nets at zero and failing on any other unannotated driver.
+one-pin nets at zero and failing on any other unannotated driver. Closed in
+release 1.3: the 900 MHz grade in the 800 MHz grade's slot (design review,
+rows G1 to G4), signed off at both its levels with ports, pins, pin order
+and outline frozen against the 800 MHz layouts, its own checks, its views,
+and its bench, coverage, mutants and early sign-off in the landing checks.
 
 Open or weak:
 
-- Release 1.3, the release run of all five levels from a clean checkout
-  with `--release` at each and the views, has not been made. The 900 MHz
-  grade's sign-off, own checks and views ran in the project's build (R20),
-  where the 800 MHz levels are those of release 1.2.1.
 - The 900 MHz grade closed at its first layout after synthesis against
   1.110 ns, so no Vt, sizing, clock-advance or RTL step of the plan's order
   was needed or tried. Its margins are small: +41.4 ps setup and +9.7 ps
   hold in the partition (a port input register), +37.0 ps setup at the top.
   Its layouts were built with `NUM_CORES=4` (R20), and a clean checkout
-  built them again with `NUM_CORES=8` to the same GDS bytes (R21).
+  built them again with `NUM_CORES=8` to the same GDS bytes (R21, and
+  release 1.3 in R22).
 - The landing checks look for shapes past the die in the partitions'
   placed DEFs and in the top's floorplan, since the top is not placed there.
   The final DEF, GDS and abstract of every level are checked in `make
@@ -205,7 +225,8 @@ Open or weak:
   13,283 um (R20).
 - The ECO stage finds the patch by random simulation of both netlists,
   which proves nothing by itself. Sign-off's equivalence check on the ECO'd
-  top is the proof. The cell mode has not run on the release 1.2.1 top.
+  top is the proof. The cell mode ran on the release 1.2.1 top (four new
+  NAND2 cells, 16 nets routed, R22) but was not signed off there.
 - The spare mix has no multiplexer, because the library has none, and a
   change that needs more flops than the 14 spare flops of the top (6 in the
   partition) cannot be made in metal. The tie cells' fanout of 12 is the
@@ -240,8 +261,8 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make views` | the hand-off views of each level under `build/views/`, after `make signoff` |
 | `make cell-counts` | the placed cells of each routed level and of the whole CU |
 
-Runs repeat exactly at a fixed thread count. The layouts of releases 1.2
-and 1.2.1 were built with `NUM_CORES=8`. The 900 MHz grade gave the same
+Runs repeat exactly at a fixed thread count. The layouts of releases 1.2,
+1.2.1 and 1.3 were built with `NUM_CORES=8`. The 900 MHz grade gave the same
 layouts with `NUM_CORES=4` (R20) and `NUM_CORES=8` (R21). `scripts/pin_places.py` wrote the committed pin lists
 (`flow/LEVEL/pin_places.tcl`) from the routed DEFs of release 1.2.
 
