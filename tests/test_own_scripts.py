@@ -413,6 +413,56 @@ def test_idle_power_refuses_a_broken_annotation_report(tmp_path, report):
         idle_power.unannotated(report, tmp_path / "power.log")
 
 
+def test_idle_power_breaks_power_down_by_group_and_unit(tmp_path):
+    power = CASES / "power"
+    partition, top = spare_design(tmp_path)
+    result = subprocess.run([sys.executable, str(SCRIPTS / "idle_power.py"), "--design", power / "design.json",
+                             "--top-netlist", top, "--partition-netlist", partition, "--sdc", power / "clocks.sdc",
+                             "--target-pct", "150", "--work", tmp_path],
+                            capture_output=True, text=True, cwd=ROOT, timeout=600)
+    assert result.returncode == 0, result.stdout + result.stderr
+    for window in ("workload", "idle"):
+        for group in ("clock network", "register clocks", "register data", "logic", "leakage", "total"):
+            assert re.search(rf"^\[idle_power\] {window}: {group}( +-?[0-9.]+){{7}}$", result.stdout, re.M), group
+    assert (tmp_path / "power_groups.json").is_file()
+    assert "hold buffers (cells named by the hold repair" in result.stdout
+
+
+def test_idle_power_breakdown_fails_when_instances_miss_power(tmp_path, monkeypatch, capsys):
+    power = CASES / "power"
+    partition, top = spare_design(tmp_path)
+    if str(SCRIPTS) not in sys.path:
+        sys.path.insert(0, str(SCRIPTS))
+    import idle_power
+    import power_groups
+    reader = power_groups.read_instances
+
+    def drop_busiest(path, clocks_path, split_path):
+        rows, clocks = reader(path, clocks_path, split_path)
+        busiest = max(rows, key=lambda name: rows[name][2] + rows[name][3] if rows[name][1] != "macro" else -1)
+        del rows[busiest]
+        return rows, clocks
+    monkeypatch.setattr(power_groups, "read_instances", drop_busiest)
+    monkeypatch.setattr(sys, "argv", ["idle_power.py", "--design", str(power / "design.json"), "--top-netlist", str(top),
+                                      "--partition-netlist", str(partition), "--sdc", str(power / "clocks.sdc"),
+                                      "--target-pct", "150", "--work", str(tmp_path)])
+    with pytest.raises(SystemExit) as stop:
+        idle_power.main()
+    verdict = capsys.readouterr().out.splitlines()[-1]
+    assert stop.value.code == 1
+    assert "FAIL cannot run:" in verdict and "the instances sum to" in verdict
+
+
+def test_power_groups_refuse_a_broken_instance_file(tmp_path):
+    if str(SCRIPTS) not in sys.path:
+        sys.path.insert(0, str(SCRIPTS))
+    import power_groups
+    (tmp_path / "instances.tsv").write_text("u_simd0/a\tBUFx2_ASAP7_75t_R\tother\t1e-6\t1e-6\n")
+    (tmp_path / "clocks.tsv").write_text("")
+    with pytest.raises(power_groups.Missing):
+        power_groups.read_instances(tmp_path / "instances.tsv", tmp_path / "clocks.tsv", lambda name: name.split("/"))
+
+
 # Floorplan figures
 
 def test_floorplan_figures_fail_a_wide_channel():

@@ -12,6 +12,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 import common
+import power_groups
 from common import Missing, progress
 
 NAME = "idle_power"
@@ -341,8 +342,8 @@ def idle_window(spans, refclk_ns):
 
 
 def power(arguments, name, vcd, netlists, spefs, drivers, one_pin_files):
-    """Standard-cell power of one window in milliwatts, its annotated share, and its drivers without parasitics by
-    level and class."""
+    """Standard-cell power of one window in milliwatts, its annotated share, its drivers without parasitics by
+    level and class, and its breakdown by group and unit (None without --breakdown)."""
     libs = [arguments.lib_dir / f"asap7sc7p5t_{kind.format(vt=vt, c=CORNER)}" for vt in VTS for kind in LIB_KINDS]
     libs += [arguments.lib_dir / macro for macro in MACRO_LIBS]
     for lib in libs:
@@ -354,6 +355,12 @@ def power(arguments, name, vcd, netlists, spefs, drivers, one_pin_files):
                        POWER_NETLISTS=" ".join(str(path.resolve()) for path in netlists), POWER_TOP=TOP,
                        POWER_SDC=str(arguments.sdc.resolve()), POWER_SPEFS=" ".join(spefs),
                        POWER_SCOPE=f"{PROBE.stem}/bench/dut", POWER_VCD=str(vcd), POWER_JSON=str(result_file))
+    instances = arguments.work / f"{name}_instances.tsv"
+    register_clocks = arguments.work / f"{name}_register_clocks.tsv"
+    for path in (instances, register_clocks):
+        path.unlink(missing_ok=True)
+    if arguments.breakdown:
+        environment.update(POWER_INSTANCES=str(instances), POWER_REGISTER_CLOCKS=str(register_clocks))
     result_file.unlink(missing_ok=True)
     progress(NAME, f"{name}: power from {common.shown(vcd)}, log {common.shown(log)}")
     with open(log, "w") as stream:
@@ -382,7 +389,21 @@ def power(arguments, name, vcd, netlists, spefs, drivers, one_pin_files):
     macros = 1e3 * groups["Macro"]["total"]
     progress(NAME, f"{name}: standard cells {cells:.3f} mW, macros {macros:.3f} mW (left out), "
                    f"{share:.1f}% of pins annotated")
-    return cells, share, classes
+    groups_found = None
+    if arguments.breakdown:
+        for path in (instances, register_clocks):
+            common.need(path, "instance power")
+        rows, clocks = power_groups.read_instances(instances, register_clocks, split_path)
+        groups_found = power_groups.breakdown(rows, clocks, drivers, TOP, split_path)
+        summed = sum(groups_found[0].values())
+        if abs(summed - cells) > 0.001 * cells:
+            raise Missing(f"{name}: the instances sum to {summed:.3f} mW against the report's {cells:.3f} mW")
+        clock_cells = 1e3 * (groups["Clock"]["internal"] + groups["Clock"]["switching"])
+        clock_found = sum(value for (_, group), value in groups_found[0].items() if group == "clock network")
+        if abs(clock_found - clock_cells) > 0.005 * max(clock_cells, 0.001):
+            raise Missing(f"{name}: clock network {clock_found:.3f} mW against the report's Clock group "
+                          f"{clock_cells:.3f} mW")
+    return cells, share, classes, groups_found
 
 
 def report_classes(prefix, title, kinds, classes, levels, empty):
@@ -422,6 +443,9 @@ def main():
     parser.add_argument("--power-tool", default=os.environ.get("STA_EXE", "sta"))
     parser.add_argument("--simulator", nargs="+", default=common.simulator_command())
     parser.add_argument("--keep-vcd", action="store_true")
+    parser.add_argument("--vcd-dir", type=Path, help="take both windows' VCD files and logs from this earlier run")
+    parser.add_argument("--no-breakdown", dest="breakdown", action="store_false",
+                        help="leave out the power by group and by unit")
     parser.add_argument("--work", type=Path, default=common.OWN_BUILD / NAME)
     arguments = common.absolute(parser.parse_args())
 
@@ -484,34 +508,42 @@ def main():
         workload = shlex.split(arguments.workload) + period
         idle = shlex.split(arguments.idle) + period
 
-        # Find the workload's window on the netlists
-        first_log = arguments.work / "workload_run.log"
-        text = simulate(arguments, sources, includes, workload, first_log)
-        figures = dict(re.findall(r"^FIGURE (\w+) (\S+)", text, re.M))
-        if "BENCH PASS" not in text or "window_start_ns" not in figures or "window_end_ns" not in figures:
-            raise Missing(f"the workload run on the netlists did not pass with its window; see {common.shown(first_log)}")
-        start, end = float(figures["window_start_ns"]), float(figures["window_end_ns"])
+        if arguments.breakdown and drivers is None:
+            drivers = Drivers(netlists, common.kit_lefs())
+        if arguments.vcd_dir:
+            # Both windows of an earlier run on the same netlists
+            workload_vcd = common.need(arguments.vcd_dir / "workload.vcd", "workload VCD")
+            idle_vcd = common.need(arguments.vcd_dir / "idle.vcd", "idle VCD")
+            progress(NAME, f"windows from {common.shown(arguments.vcd_dir)}")
+        else:
+            # Find the workload's window on the netlists
+            first_log = arguments.work / "workload_run.log"
+            text = simulate(arguments, sources, includes, workload, first_log)
+            figures = dict(re.findall(r"^FIGURE (\w+) (\S+)", text, re.M))
+            if "BENCH PASS" not in text or "window_start_ns" not in figures or "window_end_ns" not in figures:
+                raise Missing(f"the workload run on the netlists did not pass with its window; see {common.shown(first_log)}")
+            start, end = float(figures["window_start_ns"]), float(figures["window_end_ns"])
 
-        # Record both windows
-        workload_vcd = arguments.work / "workload.vcd"
-        workload_log = arguments.work / "workload_window.log"
-        text = simulate(arguments, sources, includes,
-                        workload + [f"+power_from_ns={start}", f"+power_to_ns={end}", f"+power_vcd={workload_vcd}"],
-                        workload_log)
-        window(text, workload_log)
-        idle_log = arguments.work / "idle_run.log"
-        text = simulate(arguments, sources, includes, idle + ["+power_spans"], idle_log)
-        spans = [(float(rise), float(fall), int(ops), bool(open_end)) for rise, fall, ops, open_end in
-                 re.findall(r"^IDLE SPAN (\S+) (\S+) after (\d+) ops( open)?$", text, re.M)]
-        idle_start, idle_end = idle_window(spans, arguments.refclk_ns)
-        idle_vcd = arguments.work / "idle.vcd"
-        idle_log = arguments.work / "idle_window.log"
-        text = simulate(arguments, sources, includes,
-                        idle + [f"+power_from_ns={idle_start}", f"+power_to_ns={idle_end}",
-                                                       f"+power_vcd={idle_vcd}"], idle_log)
-        window(text, idle_log)
-        progress(NAME, f"workload window {start:.1f} to {end:.1f} ns, idle window {idle_start:.1f} to "
-                       f"{idle_end:.1f} ns")
+            # Record both windows
+            workload_vcd = arguments.work / "workload.vcd"
+            workload_log = arguments.work / "workload_window.log"
+            text = simulate(arguments, sources, includes,
+                            workload + [f"+power_from_ns={start}", f"+power_to_ns={end}", f"+power_vcd={workload_vcd}"],
+                            workload_log)
+            window(text, workload_log)
+            idle_log = arguments.work / "idle_run.log"
+            text = simulate(arguments, sources, includes, idle + ["+power_spans"], idle_log)
+            spans = [(float(rise), float(fall), int(ops), bool(open_end)) for rise, fall, ops, open_end in
+                     re.findall(r"^IDLE SPAN (\S+) (\S+) after (\d+) ops( open)?$", text, re.M)]
+            idle_start, idle_end = idle_window(spans, arguments.refclk_ns)
+            idle_vcd = arguments.work / "idle.vcd"
+            idle_log = arguments.work / "idle_window.log"
+            text = simulate(arguments, sources, includes,
+                            idle + [f"+power_from_ns={idle_start}", f"+power_to_ns={idle_end}",
+                                                           f"+power_vcd={idle_vcd}"], idle_log)
+            window(text, idle_log)
+            progress(NAME, f"workload window {start:.1f} to {end:.1f} ns, idle window {idle_start:.1f} to "
+                           f"{idle_end:.1f} ns")
 
         # Measure both windows with the same netlists and parasitics
         try:
@@ -519,10 +551,10 @@ def main():
                 loaded = pool.submit(power, arguments, "workload", workload_vcd, netlists, spefs, drivers,
                                      one_pin_files)
                 idle = pool.submit(power, arguments, "idle", idle_vcd, netlists, spefs, drivers, one_pin_files)
-                loaded_mw, loaded_share, loaded_classes = loaded.result()
-                idle_mw, idle_share, idle_classes = idle.result()
+                loaded_mw, loaded_share, loaded_classes, loaded_groups = loaded.result()
+                idle_mw, idle_share, idle_classes, idle_groups = idle.result()
         finally:
-            if not arguments.keep_vcd:
+            if not arguments.keep_vcd and not arguments.vcd_dir:
                 workload_vcd.unlink(missing_ok=True)
                 idle_vcd.unlink(missing_ok=True)
         # Drivers without parasitics of each window
@@ -532,6 +564,9 @@ def main():
                                "every driver has parasitics")
         if min(loaded_share, idle_share) < 95.0:
             raise Missing(f"only {min(loaded_share, idle_share):.1f}% of the pins have simulated activity")
+
+        if arguments.breakdown:
+            power_groups.report(arguments.work / "power_groups.json", loaded_groups, idle_groups, progress, NAME)
 
         ratio = 100 * idle_mw / loaded_mw
         method = ("gate-level activity of the " + common.stage_of(arguments.partition_netlist) + " partition and "
