@@ -72,7 +72,7 @@ define LEVEL_RULES
 $(1)_DIR := $(REAL_BUILD)/$(1)
 $(1)_RESULTS := $(REAL_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_FLOORPLAN_FILES ?= flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/common/tapcell.tcl \
-	flow/common/scan_swap.tcl $($(1)_SDC) $(PLATFORM_DIR)/MANIFEST
+	flow/common/scan_swap.tcl flow/common/scan_swap_gates.tcl $($(1)_SDC) $(PLATFORM_DIR)/MANIFEST
 $(1)_PLACE_FILES ?= flow/$(1)/config.mk flow/common/scan_stitch.tcl flow/common/pre_place_repair.tcl \
 	flow/common/spares.tcl flow/common/spares_and_chains.tcl flow/common/spare_gates.tcl \
 	$(wildcard flow/$(1)/clock_entry.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/spares.tcl flow/$(1)/spare_mix.tcl)

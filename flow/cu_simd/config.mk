@@ -30,7 +30,7 @@ export UTILIZATION_TARGET = 0.52
 export DIE_AREA = 0 0 94.176 116.64
 export CORE_AREA = 2.16 2.16 92.016 114.48
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cu_simd/outline.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/common/scan_swap_gates.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cu_simd/macros.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/common/tapcell.tcl
 export PDN_TCL = $(FLOW_DIR)/cu_simd/pdn.tcl
@@ -67,7 +67,9 @@ export MACRO_CLOCK_ADVANCE = 85
 export PRE_CTS_TCL = $(FLOW_DIR)/cu_simd/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 25 ps: with the storage clock gates the flow's hold
+# at the load-queue port registers read 10 ps more than sign-off's (run R23)
+export HOLD_SLACK_MARGIN = 25
 
 # Routing and final reports
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_report.tcl

@@ -6,9 +6,10 @@ cu_simd_MACROS = fakeram7_128x64
 cu_simd_VT = RVT LVT SLVT
 cu_simd_EFFORT = high
 cu_simd_CLOCKS = sclk
+cu_simd_SYNTH_SCRIPT = tools/cu_simd_synth.tcl
 
 cu_simd_FLOORPLAN_FILES = flow/cu_simd/config.mk flow/cu_simd/outline.tcl flow/cu_simd/macros.tcl \
-	flow/cu_simd/pdn.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl $(cu_simd_SDC) $(PLATFORM_DIR)/MANIFEST
+	flow/cu_simd/pdn.tcl flow/common/tapcell.tcl flow/common/scan_swap.tcl flow/common/scan_swap_gates.tcl $(cu_simd_SDC) $(PLATFORM_DIR)/MANIFEST
 
 $(eval $(call LEVEL_RULES,cu_simd))
 

@@ -26,6 +26,7 @@ cu_simd_900_MACROS = $(cu_simd_MACROS)
 cu_simd_900_VT = $(cu_simd_VT)
 cu_simd_900_EFFORT = $(cu_simd_EFFORT)
 cu_simd_900_CLOCKS = $(cu_simd_CLOCKS)
+cu_simd_900_SYNTH_SCRIPT = $(cu_simd_SYNTH_SCRIPT)
 cu_simd_900_SPARE_ARGS = $(cu_simd_SPARE_ARGS)
 cu_simd_900_SPARE_PLAN = flow/cu_simd/spares.tcl
 cu_simd_900_FLOORPLAN_FILES = flow/cu_simd_900/config.mk $(cu_simd_FLOORPLAN_FILES)

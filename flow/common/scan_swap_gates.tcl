@@ -1,6 +1,6 @@
-# Scan swap and clock gate test enables
+# Scan swap and clock gate test enables, for a level with clock gates from synthesis
 
-source [file join [file dirname [info script]] .. common scan_swap.tcl]
+source [file join [file dirname [info script]] scan_swap.tcl]
 
 # Tie the test enable of every clock gate to scan_en, so that the chains
 # shift through gated registers. Synthesis leaves it on a tie cell.
