@@ -85,7 +85,12 @@ export TNS_END_PERCENT = 100
 # budgets from.
 export PRE_CTS_TCL = $(FLOW_DIR)/tattler_cu/clock_prepare.tcl
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 $(CTS_SKEW_ARGS)
-export PORT_CLOCK_ADVANCE = 20
+# The port input registers are asked 40 ps ahead of the mean arrival. Their
+# data comes at the mean with a hold budget of 0, and at 20 ps the hold
+# repair put about 1,400 buffers on the ld_data bits, which the bench
+# drives in both power windows (0.5 mW, run R23). Sign-off keeps port
+# registers within 5% of the period of the mean (62.5 ps, 55.5 ps at 900 MHz).
+export PORT_CLOCK_ADVANCE = 40
 export SRAM_CLOCK_LEAD = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/tattler_cu/post_cts.tcl
