@@ -2,8 +2,10 @@
 
 # The plan (SPARE_PLAN) sets spare_mix, spare_flop, spare_tie,
 # spare_tie_fanout, spare_grid, spare_lattice_skip, spare_dense,
-# spare_clock, spare_keep_out, spare_port_edges and spare_port_band. SPARE_STEP is flops ahead of scan
-# stitching, or gates after global placement.
+# spare_clock, spare_keep_out, spare_port_edges and spare_port_band, and
+# optionally spare_clock_gate, an instance whose GCLK output clocks the
+# spare flops in place of the spare_clock port. SPARE_STEP is flops ahead of
+# scan stitching, or gates after global placement.
 
 source $::env(SPARE_PLAN)
 set spare_step $::env(SPARE_STEP)
@@ -240,6 +242,13 @@ set group_width [lindex [spare_split [concat $gate_masters [lrepeat $gate_ties $
     [list $flop_master $tie_master]]] 2]
 
 set clock_net [[$block findBTerm $spare_clock] getNet]
+if {[info exists spare_clock_gate]} {
+    set gate [$block findInst $spare_clock_gate]
+    if {$gate eq "NULL"} {
+        error "spares: no clock gate $spare_clock_gate"
+    }
+    set clock_net [[$gate findITerm GCLK] getNet]
+}
 set scan_en_net [[$block findBTerm scan_en] getNet]
 if {$clock_net eq "NULL" || $scan_en_net eq "NULL"} {
     error "spares: $spare_clock or scan_en has no net"
@@ -250,7 +259,8 @@ if {$clock_net eq "NULL" || $scan_en_net eq "NULL"} {
 if {$spare_step eq "flops"} {
     # Give each lattice point that the plan does not skip a group at a free
     # place within half a pitch, and put its flop at the start of that
-    # place. Flops are clocked from the ungated branch and stay free of
+    # place. Flops are clocked beside the level's registers (behind the
+    # partition's entry gate, so that they stop with it) and stay free of
     # dont_touch, so that the tree builds them as ordinary sinks and the
     # chains take them.
     lassign $spare_grid pitch_x pitch_y
