@@ -57,8 +57,40 @@ set mean [expr {$total / $count}]
 set target [expr {$mean - $sram_lead}]
 puts [format "clock: mean sclk arrival %.1f ps over %d registers, SRAM target %.1f ps" $mean $count $target]
 
-# Collect the ungated buffers of the sclk tree as taps
+# Count the clock gates between a buffer and the clock's root, by walking
+# up the drivers of its input
+proc gates_above {inst} {
+    set gates 0
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [[$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]] getNet]
+        if {$net eq "NULL"} {
+            return $gates
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin getIoType] eq "OUTPUT"} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return $gates
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            incr gates
+        } elseif {![string match BUF* $master] && ![string match INV* $master]} {
+            return $gates
+        }
+        set inst $driver
+    }
+    error "the clock path above [$inst getName] is deeper than 64 cells"
+}
+
+# Collect the buffers of the sclk tree with no clock gate above them as
+# taps: an SRAM on a gated branch would lose its clock whenever that gate's
+# enable is low
 set taps {}
+set gated_taps 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match BUF* $master] || ![string match clkbuf* [$inst getName]]} {
@@ -73,9 +105,13 @@ foreach inst [$block getInsts] {
     if {[lsearch -exact [get_property $pin clocks] [get_clocks sclk]] < 0} {
         continue
     }
+    if {[gates_above $inst]} {
+        incr gated_taps
+        continue
+    }
     lappend taps [list $net [$inst getName] [rise_arrival $pin]]
 }
-puts "clock: [llength $taps] candidate taps on the sclk tree"
+puts "clock: [llength $taps] candidate taps on the sclk tree, $gated_taps buffers below clock gates left out"
 
 # Drive each SRAM clock pin from a buffer of its own beside the macro, so
 # that its load stays off the tree. The buffer's input goes to the nearby
@@ -145,8 +181,9 @@ foreach entry $::sram_clock_pins {
     }
     lassign $best net driver arrival distance
     $buffer_input connect $net
-    puts [format "clock: %s on %s (%s) through %s, arrival %.1f ps for %.1f, tap %.1f um away" $inst_name \
-        [$net getName] $driver [$buffer getName] $arrival $target [expr {$distance / 1000.0}]]
+    puts [format "clock: %s on %s (%s) through %s, arrival %.1f ps for %.1f, tap %.1f um away, %d clock gates above" \
+        $inst_name [$net getName] $driver [$buffer getName] $arrival $target [expr {$distance / 1000.0}] \
+        [gates_above $buffer]]
 }
 global_connect
 estimate_parasitics -placement
