@@ -330,7 +330,7 @@ def test_idle_power_fails_a_design_that_never_idles(tmp_path):
 
 @pytest.mark.parametrize("left_out, code, text", [
     ((), 0, "PASS idle"),
-    (("load",), 1, "FAIL 4 drivers other than open spare outputs lack parasitics (4 nets with loads); idle"),
+    (("load",), 1, "FAIL 4 drivers other than open spare outputs and outputs without a net lack parasitics (4 nets with loads); idle"),
 ])
 def test_idle_power_passes_only_open_spare_outputs_without_parasitics(tmp_path, left_out, code, text):
     power = CASES / "power"

@@ -32,8 +32,11 @@ SPARE = re.compile(r"^spare_\w+_\d+$")
 
 # Classes of drivers without parasitics
 OPEN_SPARES = ("spare gate outputs left open", "spare flop outputs left open")
+# An output pin that the netlist leaves without a net drives no wire and no load
+NO_NET = "outputs without a net"
+HARMLESS = OPEN_SPARES + (NO_NET,)
 NOT_FOUND = "pins missing from the netlists"
-DRIVER_CLASSES = OPEN_SPARES + ("spare outputs in use", "tie cells", "unused outputs of other cells",
+DRIVER_CLASSES = OPEN_SPARES + (NO_NET, "spare outputs in use", "tie cells", "unused outputs of other cells",
                                 "nets to output ports", "nets with loads", "input ports", NOT_FOUND,
                                 "drivers with loads left out")
 
@@ -178,6 +181,8 @@ class Drivers:
             return OPEN_SPARES[1] if sequential else OPEN_SPARES[0]
         if instance.cell.startswith("TIE"):
             return "tie cells"
+        if not bits and self.directions.get(instance.cell, {}).get(pin) == "output":
+            return NO_NET
         if not used:
             return "unused outputs of other cells"
         if any(bit in outputs for bit in nets):
@@ -583,14 +588,15 @@ def main():
         figure = (f"idle {idle_mw:.3f} mW / workload {loaded_mw:.3f} mW = {ratio:.1f}% of standard-cell power "
                   f"(at most {arguments.target_pct:g}%; corner {CORNER}, macros left out, {method})")
 
-        # Fail on drivers without parasitics other than open spare outputs
+        # Fail on drivers without parasitics other than open spare outputs and outputs without a net
         wrong = Counter()
         for (_, kind), count in (loaded_classes | idle_classes).items():
-            if kind not in OPEN_SPARES:
+            if kind not in HARMLESS:
                 wrong[kind] += count
         if wrong:
             listed = ", ".join(f"{wrong[kind]} {kind}" for kind in DRIVER_CLASSES if wrong[kind])
-            return False, (f"{sum(wrong.values())} drivers other than open spare outputs lack parasitics ({listed}); "
+            return False, (f"{sum(wrong.values())} drivers other than open spare outputs and outputs without a net "
+                           f"lack parasitics ({listed}); "
                            f"{figure}")
         return ratio <= arguments.target_pct, figure
 
