@@ -536,3 +536,97 @@ and its slack of R17.
        ports, ``frozen`` at both grade levels, and the floorplan figures
        check's utilization in each trial's record: R20 and release 1.3
        (R22)
+
+Power recovery (release 1.4)
+----------------------------
+
+Release 1.4 lowers the standard-cell power of both grades with function,
+slot, limits and bench unchanged. The plan was worked through against the
+release records, the clock and idle-power scripts and the locked limits,
+looking for faults in ordinary operation, at limits and mode changes, and
+against the budgets. Five serious faults and one set of minor points were
+found, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The top's 4.3% LVT is mostly its tree of 1,096 ``BUFx12f`` LVT
+       buffers (R18). Taking LVT back to RVT there slows every branch after
+       the SRAMs have been hung 40 to 60 ps early and the port registers
+       placed in their window, so hold at FF on the SRAM inputs and the
+       port-register window break, for a Vt saving that R20 prices under
+       0.1 mW over the CU.
+     - serious
+     - The tree's cell types and Vt are chosen in the clock step alone; Vt
+       recovery leaves clock-network cells alone; neither target counts on
+       Vt.
+     - The Vt mix of clock and logic cells of each level in the release
+       1.4 record
+   * - P2
+     - After the tree with placement parasitics, R20 reads the grade
+       partition's FMA stages 1 and 2 at +9.6 and +9.5 ps against +41.4 ps
+       at sign-off, so a guard of +20 ps read at the step's judgement would
+       back out every step of the grade.
+     - serious
+     - The +20 ps setup guard holds at sign-off (routed, SS, ``func``). At
+       the post-tree judgement each path class must be no worse than its
+       release 1.3 post-tree figure.
+     - Each trial's post-tree paths by class; the sign-off setup of each
+       level in the release run
+   * - P3
+     - Hold at FF is +13.6 ps at the top, +12.9 ps in the partition and
+       +9.7 ps in ``cu_simd_900``. A hold step that trims delay cells can
+       leave the top a few picoseconds from failing, and the metal-only ECO
+       reroutes about 22 nets and moves neighbouring wires (row S4) with no
+       cell that it may add, so ``tattler_cu_eco1`` could not be made.
+     - serious
+     - Hold at FF in both modes stays no lower than release 1.3's figure at
+       each level; a step that touches hold is accepted only after the ECO
+       level has been made on that top and has passed its timing.
+     - The ECO level's sign-off on each top that changes hold
+   * - P4
+     - The partition's gate is fixed at its clock pin beside its enable
+       register and reset stage (row L1). At the top, a gate moved down to
+       its sinks leaves the trunk above it running in idle, which is where
+       the idle clock power is. The SRAM tap step takes any early ``sclk``
+       buffer, so with subtrees built below storage gates an SRAM could be
+       hung on a gated branch and lose its clock whenever that enable is low.
+     - serious
+     - The partition's entry gate stays at its clock entry; the storage
+       gates are drawn upstream, as far as their enable timing allows; SRAM
+       taps come only from buffers with no clock gate above them, and the
+       tree's report gives each SRAM's tap and the gates above it.
+     - The ``clock:`` lines of the top's tree log in each layout; the
+       locked bench on the routed netlists (sign-off)
+   * - P5
+     - The flow repeats exactly, so measuring one layout twice gives no
+       noise, while the top's 0.27 um row move from R17 to R18 alone added
+       141 tree buffers and 0.29 mW of idle clock power, 29% of the idle
+       target's 1.0 mW. A step could be kept on a gain that the next
+       unrelated placement change takes back.
+     - serious
+     - The scatter of each figure is measured over three rebuilds of
+       release 1.3 at each grade with a trivial placement change (the
+       placement density raised by 0.001, 0.002 and 0.003), and a step is
+       kept only when its routed gain exceeds twice that scatter.
+     - The scatter table of R23
+   * - P6
+     - Minor points. The grade's and the ECO level's ``[frozen]`` tables
+       start from the same run's 800 MHz layouts, which release 1.4 lays
+       out again. The top's port hold buffers come from the 0 ps minimum
+       input delay and OCV on the uncommon latency, not from the insertion
+       delay. A new clock gate's enable must be open during ``srst_n``, and
+       no port can see a mutant that holds a new enable open.
+     - minor
+     - The slot is also checked against release 1.3's pins and outlines.
+       Port hold is fixed at its cause, the clock of the port input
+       registers. Clock gating comes from the registers' whole load
+       condition, which synchronous reset opens.
+     - The slot check against release 1.3; R23's trials

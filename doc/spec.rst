@@ -1097,6 +1097,266 @@ own. That costs about 6 uW of leakage in each partition and 20 uW at the
 top at the typical corner, and the idle share at 900 MHz is 13.6% against
 12.7% at 800 MHz. No grade patch was needed.
 
+Power
+-----
+
+Release 1.4 lowers the standard-cell power of both grades with the
+function, slot, limits and bench unchanged. The GPU places 96 compute units
+and most of them sit idle in light loads, so idle power counts about as much
+as full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own idle-power check)
+     - Release 1.3
+     - Release 1.4 target
+   * - Full-load standard-cell power of the CU, 800 MHz
+     - 39.57 mW
+     - at most 35.6 mW
+   * - Idle standard-cell power of the CU, 800 MHz
+     - 5.01 mW (12.7%)
+     - at most 4.01 mW
+   * - Full-load standard-cell power of the CU, 900 MHz
+     - 44.59 mW
+     - at most 40.1 mW
+   * - Idle standard-cell power of the CU, 900 MHz
+     - 6.04 mW (13.6%)
+     - at most 4.83 mW
+
+The idle share stays at most 15% at each grade and no higher than release
+1.3's. Two guards hold at sign-off: setup at SS in ``func`` at least +20 ps
+at every level, and hold at FF in both modes no lower than release 1.3's
+figure of the level (+12.9 ps ``cu_simd``, +13.6 ps ``tattler_cu``,
++9.7 ps ``cu_simd_900``, +13.7 ps ``tattler_cu_900``). Every other target
+stands as before. Sign-off's ``power_mw`` includes the macros' fixed power
+and is recorded beside these figures, not judged against them.
+
+Measurement
+~~~~~~~~~~~
+
+The figures are those of the own idle-power check, measured as release 1.3
+measured them: gate-level simulation of the final partition and top
+netlists in the locked bench's workload window and in its longest idle
+window, the timer's power at the typical corner with the layout flow's
+parasitics, macros left out. The check also splits each window by group,
+from the timer's power of each leaf instance:
+
+- clock network: internal and switching power of the cells whose outputs
+  carry a clock (tree buffers, clock gates, SRAM clock buffers), the
+  switching of the clock nets included, so the clock wire and every clock
+  pin's capacitance;
+- register clocks: the registers' internal power with every pin but the
+  clock held still;
+- register data: the rest of the registers' internal power and the
+  switching of the nets that they drive;
+- logic: every other cell;
+- leakage: every standard cell.
+
+A register belongs to the unit that its name gives. Any other cell outside
+the clock network takes the unit of the nearest register, SRAM or output
+port that it feeds. A hold buffer is a cell that the layout flow's hold
+repair named ``hold`` followed by a number, counted in the final netlist of
+the level; this counts the buffers of every hold repair of the flow, so it
+is higher than the count after the tree's repair alone (2,444 against 2,030
+at the release 1.3 top).
+
+Baseline and scatter
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's layouts and three rebuilds of release 1.3 with a trivial
+placement change (the placement density of both levels raised by 0.001,
+0.002 and 0.003), at each grade (run R23). A step of the recovery is kept
+only when its routed gain exceeds twice the range of the three rebuilds on
+the figure that it aims at.
+
+800 MHz, compute unit (four partitions and the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (cu), mW
+     - Release 1.3
+     - Rebuild 1
+     - Rebuild 2
+     - Rebuild 3
+     - Range of the rebuilds
+   * - full load, clock network
+     - 9.309
+     - 9.182
+     - 8.436
+     - 8.710
+     - 0.747
+   * - full load, register clocks
+     - 9.444
+     - 9.436
+     - 9.429
+     - 9.438
+     - 0.008
+   * - full load, register data
+     - 5.552
+     - 5.553
+     - 5.512
+     - 5.573
+     - 0.062
+   * - full load, logic
+     - 15.209
+     - 15.136
+     - 15.288
+     - 15.249
+     - 0.152
+   * - full load, leakage
+     - 0.059
+     - 0.046
+     - 0.055
+     - 0.047
+     - 0.009
+   * - full load, total
+     - 39.573
+     - 39.353
+     - 38.719
+     - 39.017
+     - 0.634
+   * - idle, clock network
+     - 3.325
+     - 3.149
+     - 3.214
+     - 3.195
+     - 0.064
+   * - idle, register clocks
+     - 0.601
+     - 0.601
+     - 0.601
+     - 0.601
+     - 0.000
+   * - idle, register data
+     - 0.254
+     - 0.254
+     - 0.254
+     - 0.254
+     - 0.000
+   * - idle, logic
+     - 0.764
+     - 0.764
+     - 0.684
+     - 0.782
+     - 0.098
+   * - idle, leakage
+     - 0.069
+     - 0.054
+     - 0.064
+     - 0.055
+     - 0.010
+   * - idle, total
+     - 5.013
+     - 4.822
+     - 4.817
+     - 4.887
+     - 0.070
+
+900 MHz, compute unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (cu), mW
+     - Release 1.3
+     - Rebuild 1
+     - Rebuild 2
+     - Rebuild 3
+     - Range of the rebuilds
+   * - full load, clock network
+     - 9.755
+     - 10.035
+     - 10.424
+     - 10.033
+     - 0.391
+   * - full load, register clocks
+     - 10.662
+     - 10.678
+     - 10.656
+     - 10.669
+     - 0.021
+   * - full load, register data
+     - 6.259
+     - 6.336
+     - 6.333
+     - 6.282
+     - 0.054
+   * - full load, logic
+     - 17.813
+     - 17.579
+     - 17.487
+     - 17.550
+     - 0.092
+   * - full load, leakage
+     - 0.101
+     - 0.090
+     - 0.078
+     - 0.087
+     - 0.012
+   * - full load, total
+     - 44.590
+     - 44.718
+     - 44.977
+     - 44.622
+     - 0.355
+   * - idle, clock network
+     - 3.777
+     - 3.419
+     - 3.636
+     - 3.408
+     - 0.228
+   * - idle, register clocks
+     - 0.675
+     - 0.675
+     - 0.679
+     - 0.677
+     - 0.004
+   * - idle, register data
+     - 0.286
+     - 0.286
+     - 0.286
+     - 0.286
+     - 0.000
+   * - idle, logic
+     - 1.191
+     - 0.901
+     - 0.867
+     - 0.875
+     - 0.034
+   * - idle, leakage
+     - 0.114
+     - 0.105
+     - 0.092
+     - 0.100
+     - 0.012
+   * - idle, total
+     - 6.044
+     - 5.385
+     - 5.560
+     - 5.346
+     - 0.214
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+At full load the partitions take 87% of the CU's standard-cell power (34.5
+of 39.6 mW at 800 MHz). In each partition the FMA lanes take 3.3 mW, most of
+it logic; the register clocks take 2.2 mW, 0.8 uW for each of 2,688
+registers, whether or not they load; the clock tree takes 1.6 mW. The
+registers of the load queue, the banks, the sequencer and the writeback
+stage load on few cycles of the workload: their clock pins take 4.2 mW of
+the CU against 1.0 mW of data power. In idle every partition is stopped at
+its entry gate. The idle power of the CU (5.0 mW) is the top's clock tree
+above its 842 storage gates (2.6 mW on about 250 buffers), the top's
+ungated registers (0.6 mW), the top's hold and port buffers on ``ld_data``,
+which the bench drives in both windows (0.75 mW), and in each partition a
+line of a dozen tree buffers from the clock pin to the spare flops, which
+stood on the ungated branch (most of the partition's 0.12 mW of idle clock
+power). Leakage is under 0.1 mW
+at the typical corner. Run R23 gives the tables by level and unit.
+
 One-lane variant
 ----------------
 

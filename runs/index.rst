@@ -241,6 +241,16 @@ estimates.
      - 0
      - as R19 and R20
      - `R22 release 1.3 <r22_release_1_3.rst>`_
+   * - R23
+     - all four layout levels, power trials
+     - routed, own power check; sign-off timing checks on trials F and G
+     - partition +69.8 (trial G, routed, SS)
+     - 0
+     - partition +18.6 (trial G, routed, FF)
+     -
+     -
+     -
+     - `R23 power recovery trials <r23_power_recovery_trials.rst>`_
 
 RTL freeze
 ----------
@@ -262,4 +272,5 @@ Release 1.2 lays both levels out again with spare cells (R15) and makes the
 same change from the same patches in metal alone on the new top (R16). The
 RTL is unchanged. Release 1.2.1 changes no RTL. The 900 MHz grade builds
 from a copy with both ECO 1 patches and no patch of its own (R20), and
-release 1.3 changes no RTL (R22).
+release 1.3 changes no RTL (R22). The power recovery of R23 changes no RTL:
+the partition's new clock gates come from synthesis.
