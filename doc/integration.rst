@@ -494,8 +494,10 @@ Every gate input is tied low through a tie cell of its group, and the gate
 outputs are left open. The gates and tie cells carry ``dont_touch``, so that
 repair leaves them alone, and an ECO must lift it on the spares that it
 rewires. The flops carry no ``dont_touch``, because the clock tree builds
-them as ordinary sinks. They are clocked by ``sclk`` from the level's
-ungated branch, take D from a tie cell and SE from ``scan_en``, and sit on
+them as ordinary sinks. They are clocked by ``sclk`` from the top's
+ungated branch, and in the partition by its gated clock from release 1.4's
+flow on (release 1.3 and earlier: the ungated branch); they take D from a
+tie cell and SE from ``scan_en``, and sit on
 the scan chains, so the chain lengths above include them. An ECO rewires
 only a flop's D and QN, which leaves the clock tree as it is. Every spare
 and tie cell was fixed in place after global placement, so the later stages

@@ -763,8 +763,11 @@ on tie cells). Gate outputs are left open. The gates and tie cells carry
 ``dont_touch``, so that repair does not remove or resize them, and an ECO
 must clear it on the spares that it uses. The spare flops carry no
 ``dont_touch``, because the tree builder stops on a ``dont_touch`` sink.
-They are clocked by ``sclk`` from the level's ungated branch, take D from a
-tie cell and ``scan_en`` on SE, and sit on the scan chains. The tree builds
+At the top they are clocked by ``sclk`` from its ungated branch; in the
+partition, from release 1.4's flow on, by the gated clock behind the entry
+gate, as every other register of the partition is, so that they stop with
+it in idle (specification, "Power"). They take D from a tie cell and
+``scan_en`` on SE, and sit on the scan chains. The tree builds
 them as ordinary sinks, and an ECO rewires only their D and QN, so the
 frozen clock tree is not touched. A flop with a tied clock would be an
 unclocked register.

@@ -847,7 +847,7 @@ def config_number(config, name):
 
 PLAN_SETTINGS = {"spare_mix", "spare_flop", "spare_tie", "spare_tie_fanout", "spare_grid", "spare_dense",
                  "spare_clock", "spare_keep_out", "spare_port_edges", "spare_port_band"}
-PLAN_OPTIONAL = {"spare_lattice_skip": []}
+PLAN_OPTIONAL = {"spare_lattice_skip": [], "spare_clock_gate": []}
 ENV_VALUE = re.compile(r"\$::env\((\w+)\)")
 SOURCE_BESIDE = re.compile(r"file join \[file dirname \[info script\]\] ([\w.-]+)")
 LISTING_HEADER = ["name", "master", "dont_touch", "status"]
@@ -1032,6 +1032,10 @@ class SparePlan:
         self.flop = words("spare_flop", 1)[0][0]
         self.tie = words("spare_tie", 1)[0][0]
         self.clock = words("spare_clock", 1)[0][0]
+        items, where = words("spare_clock_gate")
+        if len(items) > 1:
+            raise Unreadable(f"{where}: spare_clock_gate takes one instance")
+        self.clock_gate = items[0] if items else None
         items, where = words("spare_tie_fanout", 1)
         self.fanout = number("spare_tie_fanout", items[0], where, int, 1)
         items, where = words("spare_grid", 2)
@@ -2088,7 +2092,8 @@ def rule_spare_flops(check):
         clock = netlist.pin_net.get((name, scan["flop_clock"]))
         source, inversions = netlist.trace_back(clock)
         direct += clock == port.net
-        if source != plan.clock or inversions % 2:
+        expected = (plan.clock_gate, "GCLK") if plan.clock_gate else plan.clock
+        if source != expected or inversions % 2:
             origin = "/".join(source) if isinstance(source, tuple) else source or "no driver"
             bad.append(f"{name} CLK on {clock} from {origin}" if clock else f"{name} CLK unconnected")
         data, _ = netlist.driver(netlist.pin_net.get((name, scan["flop_data"])))
@@ -2099,9 +2104,10 @@ def rule_spare_flops(check):
         if chain is None:
             bad.append(f"{name} on no scan chain ({scan['flop_scan_in']} undriven)")
     text = f"{plural(len(spares.flops), 'flop')}, {direct} on the {plan.clock} port's own net"
+    origin = f"{plan.clock_gate}/GCLK" if plan.clock_gate else plan.clock
     if bad:
         return False, f"{listing(bad)}; {text}"
-    return True, f"{text}, each clocked from {plan.clock} with D tied and on a scan chain"
+    return True, f"{text}, each clocked from {origin} with D tied and on a scan chain"
 
 
 def rule_spare_ties(check):

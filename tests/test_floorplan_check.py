@@ -281,6 +281,19 @@ def test_tie_fanout_limit(tmp_path):
     assert "over the fanout of 2: sparetie_coll0_0 drives 3" in verdicts["spare_ties"][1]
 
 
+def test_spare_flops_on_the_plans_clock_gate(tmp_path):
+    # A plan that names the partition's entry gate wants every spare flop behind it
+    plan = plan_copy(tmp_path, edit=("set spare_clock sclk", "set spare_clock sclk\nset spare_clock_gate u_clock_gate.u_icg"))
+    flops = ("spare_grid00_3", "spare_grid01_3", "spare_grid10_3", "spare_grid11_3")
+    result, verdicts = run(CASES / "good.def", spares={"clocks": {flop: "gated_clock" for flop in flops}}, plan=plan)
+    assert not failures(verdicts), result.stdout
+    assert "each clocked from u_clock_gate.u_icg/GCLK" in verdicts["spare_flops"][1]
+    result, verdicts = run(CASES / "good.def", spares={"clocks": {flop: "gated_clock" for flop in flops[1:]}},
+                           plan=plan)
+    assert failures(verdicts) == {"spare_flops"}
+    assert "spare_grid00_3 CLK on sclk from sclk" in verdicts["spare_flops"][1], verdicts["spare_flops"][1]
+
+
 def test_missing_spare_plan_fails():
     result, verdicts = run(CASES / "good.def")
     assert result.returncode == 1
