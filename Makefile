@@ -8,6 +8,9 @@ SHELL := /bin/bash
 NUM_CORES ?= 4
 # Sign-off's parallel jobs: they do not change a layout, so they may differ from the flow's threads
 SIGNOFF_JOBS ?= $(NUM_CORES)
+# SIGNOFF_RECORD=1 writes each level's main figures into runs/signoff.csv,
+# after a change that moves them; commit the file with the change
+SIGNOFF_RECORD ?=
 # One whole sign-off runs at a time on the machine. Builds side by side can
 # share a lock file here.
 SIGNOFF_LOCK ?= $(REAL_BUILD)/signoff.lock
@@ -199,7 +202,7 @@ $$($(1)_DIR)/signoff.stamp: $$($(1)_DIR)/final/$(1).gds FORCE
 # The report stays in build/signoff/NAME whatever the verdict
 $$($(1)_DIR)/signoff.done: $$($(1)_DIR)/signoff.stamp
 	$(PYTHON) flow/common/signoff_lock.py $(SIGNOFF_LOCK) -- \
-		signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(REAL_BUILD)/signoff/$(1) \
+		signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) --out $(REAL_BUILD)/signoff/$(1) \
 		2>&1 | tee $$($(1)_DIR)/signoff.log
 	touch $$@
 
