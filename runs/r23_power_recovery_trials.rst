@@ -607,7 +607,7 @@ Trials
 Each trial is a clean copy of the project with one change, laid out from
 synthesis to the final database at both levels (the top from the trial's
 own partition views) and measured by the same check. Trials A, B and C ran
-with ``NUM_CORES=4``, D and E with 6, F and G with 8.
+with ``NUM_CORES=4``, D, E and H with 6, F and G with 8.
 
 .. list-table::
    :header-rows: 1
@@ -663,8 +663,22 @@ with ``NUM_CORES=4``, D and E with 6, F and G with 8.
      - yes, with G
    * - G
      - F with the partition's hold repaired to 25 ps against 15
-     - partition sign-off ``slack``: setup +69.8 ps, hold +18.6 ps at FF
-     - yes
+     - 36.250 / 4.694 mW; partition sign-off ``slack``: setup +69.8 ps,
+       hold +18.6 ps at FF. The partition's logic rose 0.36 mW with the
+       added hold buffers; the top, laid out again from the new
+       partition's views with no change of its own, rose 0.25 mW at full
+       load and 0.24 mW in idle
+     - yes: the main line's flow
+   * - H
+     - G with the top's storage gates on sets of 4 register bits and more,
+       against 8 (1,220 gates for 6,783 bits against 842 for 6,247), since
+       596 bits with enables in small sets stood ungated and took 0.48 mW
+       of register clocks in idle
+     - 36.234 / 4.515 mW; top idle register clocks 0.575 to 0.140 mW,
+       top idle clock network 2.798 to 3.122 mW (a leaf above each new
+       gate)
+     - no: the gain of 0.18 mW is below the 0.24 mW that the top's idle
+       power moved between F and G with no change at the top
 
 Power by group of the trials at 800 MHz, compute unit:
 
@@ -679,6 +693,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - D
      - E
      - F
+     - G
+     - H
    * - full load, clock network
      - 9.309
      - 9.791
@@ -687,6 +703,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 9.474
      - 9.065
      - 9.521
+     - 9.674
+     - 10.093
    * - full load, register clocks
      - 9.444
      - 6.476
@@ -695,6 +713,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 6.474
      - 9.436
      - 6.480
+     - 6.476
+     - 6.074
    * - full load, register data
      - 5.552
      - 5.275
@@ -703,6 +723,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 5.272
      - 5.630
      - 5.307
+     - 5.300
+     - 5.232
    * - full load, logic
      - 15.209
      - 14.626
@@ -711,6 +733,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 14.488
      - 15.252
      - 14.272
+     - 14.740
+     - 14.772
    * - full load, leakage
      - 0.059
      - 0.059
@@ -719,6 +743,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 0.056
      - 0.050
      - 0.060
+     - 0.059
+     - 0.062
    * - full load, total
      - 39.573
      - 36.227
@@ -727,6 +753,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 35.765
      - 39.433
      - 35.640
+     - 36.250
+     - 36.234
    * - idle, clock network
      - 3.325
      - 3.017
@@ -735,6 +763,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 3.292
      - 3.155
      - 2.993
+     - 3.141
+     - 3.465
    * - idle, register clocks
      - 0.601
      - 0.602
@@ -743,6 +773,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 0.601
      - 0.601
      - 0.582
+     - 0.582
+     - 0.146
    * - idle, register data
      - 0.254
      - 0.254
@@ -751,6 +783,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 0.254
      - 0.254
      - 0.249
+     - 0.249
+     - 0.142
    * - idle, logic
      - 0.764
      - 0.807
@@ -759,6 +793,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 0.719
      - 0.832
      - 0.554
+     - 0.654
+     - 0.690
    * - idle, leakage
      - 0.069
      - 0.069
@@ -767,6 +803,8 @@ Power by group of the trials at 800 MHz, compute unit:
      - 0.066
      - 0.058
      - 0.070
+     - 0.068
+     - 0.072
    * - idle, total
      - 5.013
      - 4.749
@@ -775,8 +813,10 @@ Power by group of the trials at 800 MHz, compute unit:
      - 4.932
      - 4.900
      - 4.449
+     - 4.694
+     - 4.515
 
-Hold buffers (cells named by the hold repair): Release 1.3: cu_simd u_simd0 325, tattler_cu top 2444; A: cu_simd u_simd0 533, tattler_cu top 2329; B: cu_simd u_simd0 374, tattler_cu top 2737; C: cu_simd u_simd0 325, tattler_cu top 1860; D: cu_simd u_simd0 493, tattler_cu top 2253; E: cu_simd u_simd0 279, tattler_cu top 2462; F: cu_simd u_simd0 424, tattler_cu top 1827.
+Hold buffers (cells named by the hold repair): Release 1.3: cu_simd u_simd0 325, tattler_cu top 2444; A: cu_simd u_simd0 533, tattler_cu top 2329; B: cu_simd u_simd0 374, tattler_cu top 2737; C: cu_simd u_simd0 325, tattler_cu top 1860; D: cu_simd u_simd0 493, tattler_cu top 2253; E: cu_simd u_simd0 279, tattler_cu top 2462; F: cu_simd u_simd0 424, tattler_cu top 1827; G: cu_simd u_simd0 1716, tattler_cu top 2084; H: cu_simd u_simd0 1716, tattler_cu top 2548.
 
 The top alone:
 
@@ -791,6 +831,8 @@ The top alone:
      - D
      - E
      - F
+     - G
+     - H
    * - full load, clock network
      - 3.070
      - 2.751
@@ -799,6 +841,8 @@ The top alone:
      - 3.009
      - 2.879
      - 2.843
+     - 2.996
+     - 3.414
    * - full load, register clocks
      - 0.713
      - 0.713
@@ -807,6 +851,8 @@ The top alone:
      - 0.712
      - 0.712
      - 0.713
+     - 0.713
+     - 0.311
    * - full load, register data
      - 0.297
      - 0.294
@@ -815,6 +861,8 @@ The top alone:
      - 0.294
      - 0.297
      - 0.295
+     - 0.295
+     - 0.227
    * - full load, logic
      - 0.960
      - 1.005
@@ -823,6 +871,8 @@ The top alone:
      - 0.915
      - 1.026
      - 0.753
+     - 0.857
+     - 0.889
    * - full load, leakage
      - 0.013
      - 0.012
@@ -831,6 +881,8 @@ The top alone:
      - 0.012
      - 0.013
      - 0.014
+     - 0.012
+     - 0.015
    * - full load, total
      - 5.053
      - 4.775
@@ -839,6 +891,8 @@ The top alone:
      - 4.943
      - 4.928
      - 4.618
+     - 4.873
+     - 4.857
    * - idle, clock network
      - 2.861
      - 2.562
@@ -847,6 +901,8 @@ The top alone:
      - 2.815
      - 2.686
      - 2.651
+     - 2.798
+     - 3.122
    * - idle, register clocks
      - 0.575
      - 0.576
@@ -855,6 +911,8 @@ The top alone:
      - 0.575
      - 0.575
      - 0.576
+     - 0.575
+     - 0.140
    * - idle, register data
      - 0.248
      - 0.248
@@ -863,6 +921,8 @@ The top alone:
      - 0.248
      - 0.248
      - 0.248
+     - 0.248
+     - 0.141
    * - idle, logic
      - 0.764
      - 0.807
@@ -871,6 +931,8 @@ The top alone:
      - 0.719
      - 0.832
      - 0.554
+     - 0.654
+     - 0.690
    * - idle, leakage
      - 0.013
      - 0.012
@@ -879,6 +941,8 @@ The top alone:
      - 0.012
      - 0.013
      - 0.014
+     - 0.012
+     - 0.016
    * - idle, total
      - 4.461
      - 4.205
@@ -887,6 +951,8 @@ The top alone:
      - 4.368
      - 4.353
      - 4.043
+     - 4.287
+     - 4.108
 
 Post-tree worst paths by class
 ------------------------------
@@ -953,6 +1019,44 @@ moves the top's ``srst_n_inputs`` class from +114.0 to +22.0 ps. The plan's rule
 is therefore not met by trials A, D, E and F, and the classes move as far
 between layouts that differ only in placement as between trials. The guards at
 sign-off decide: trial G's partition meets both.
+
+Main line
+---------
+
+The flow of trial G was committed and ``make signoff NUM_CORES=8
+SIGNOFF_JOBS=10 SIGNOFF_RECORD=1`` run in the project's build; the first
+attempt without ``SIGNOFF_RECORD`` stopped at ``cu_simd`` on the ``record``
+check, whose figures the change moves (cell area, power, synthesized cells,
+timed endpoints, wire length), and the recording run renewed
+``runs/signoff.csv``. The layouts equal trial G's (the same own-check
+figures to the microwatt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS / hold at FF
+     - Release 1.3
+   * - ``cu_simd``
+     - SIGNOFF PASS, 28 passed
+     - +69.8 / +18.6 ps
+     - +50.6 / +12.9 ps
+   * - ``tattler_cu``
+     - SIGNOFF PASS, 29 passed
+     - +117.3 / +13.56 ps
+     - +159.1 / +13.65 ps
+
+Own checks 7 of 7: flat timing +69.8 ps setup and +13.6 ps hold; SLVT
+3.0%, 0.0% and 2.1% of the CU; idle 4.694 mW against 36.250 mW (12.9%);
+partition utilization 51.6% at the frozen outline; IR sums 0.87% VDD and
+1.00% VSS; spares unchanged and no shape past the die at both levels. Hold
+buffers by the repair's names: 1,716 in each partition (325 in release
+1.3), 2,084 at the top (2,444). The top's hold of +13.56 ps lies 0.09 ps
+under release 1.3's +13.65 ps, so the hold guard is missed there by that
+much, and the idle share rose from 12.7% to 12.9%. The ECO stage made the
+ECO level again on the new top in metal alone (22 nets, worst hold 10.0 ps
+at the fast corner by the stage's own timing).
 
 What was not run
 ----------------
