@@ -78,7 +78,8 @@ $(1)_FLOORPLAN_FILES ?= flow/$(1)/config.mk $(wildcard flow/$(1)/*.tcl) flow/com
 	flow/common/scan_swap.tcl flow/common/scan_swap_gates.tcl $($(1)_SDC) $(PLATFORM_DIR)/MANIFEST
 $(1)_PLACE_FILES ?= flow/$(1)/config.mk flow/common/scan_stitch.tcl flow/common/pre_place_repair.tcl \
 	flow/common/spares.tcl flow/common/spares_and_chains.tcl flow/common/spare_gates.tcl \
-	$(wildcard flow/$(1)/clock_entry.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/spares.tcl flow/$(1)/spare_mix.tcl)
+	flow/common/pin_places.tcl $(wildcard flow/$(1)/clock_entry.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/spares.tcl \
+	flow/$(1)/spare_mix.tcl flow/$(1)/pin_places.tcl)
 $(1)_CTS_FILES ?= flow/$(1)/config.mk tools/tools.mk flow/common/post_cts.tcl $(wildcard flow/$(1)/pre_cts.tcl) $($(1)_SDC)
 $(1)_ROUTE_FILES ?= flow/$(1)/config.mk $(wildcard flow/$(1)/*route*.tcl)
 $(1)_FINAL_FILES ?= flow/$(1)/config.mk flow/common/final_report.tcl flow/common/gds_pins.py flow/common/picture.tcl
@@ -225,6 +226,12 @@ stage-paths-$(1):
 		|| { tail -20 $$($(1)_DIR)/stage_paths/$$(STAGE).log; exit 1; }
 	grep "^stage paths:" $$($(1)_DIR)/stage_paths/$$(STAGE).log
 
+# The slot of a routed level (die, ports, pin shapes, pin order) against
+# release 1.3's, from the references in flow/slot that scripts/slot.py wrote
+.PHONY: slot-$(1)
+slot-$(1): $$($(1)_DIR)/final/$(1).gds
+	$(PYTHON) scripts/slot.py check $$($(1)_DIR)/final/$(1).def flow/slot/$(or $($(1)_SLOT),$(1)).json
+
 # Every shape of the floorplan inside the die: rows, taps, the power grid
 # and the pins, before any cell is placed
 .PHONY: die-shapes-floorplan-$(1)
@@ -360,19 +367,19 @@ own-checks-grade_900:
 # Sign-off of the 900 MHz grade, partition first, then its own checks
 .PHONY: signoff-grade_900
 signoff-grade_900:
-	$(MAKE) signoff-cu_simd_900 cu_simd_900-views spares-final-cu_simd_900 die-shapes-cu_simd_900
-	$(MAKE) signoff-tattler_cu_900 spares-final-tattler_cu_900 die-shapes-tattler_cu_900
+	$(MAKE) signoff-cu_simd_900 cu_simd_900-views spares-final-cu_simd_900 die-shapes-cu_simd_900 slot-cu_simd_900
+	$(MAKE) signoff-tattler_cu_900 spares-final-tattler_cu_900 die-shapes-tattler_cu_900 slot-tattler_cu_900
 	$(MAKE) own-checks-grade_900
 
 # Sign-off of every level, partition first, then the own checks, with the
-# spares of each final layout checked against their placement and every
-# shape checked inside the die; the 800 MHz grade with its ECO level, then
+# spares of each final layout checked against their placement, every shape
+# checked inside the die and the slot checked against release 1.3; the 800 MHz grade with its ECO level, then
 # the 900 MHz grade
 signoff:
-	$(MAKE) signoff-cu_simd cu_simd-views spares-final-cu_simd die-shapes-cu_simd
-	$(MAKE) signoff-tattler_cu spares-final-tattler_cu die-shapes-tattler_cu
+	$(MAKE) signoff-cu_simd cu_simd-views spares-final-cu_simd die-shapes-cu_simd slot-cu_simd
+	$(MAKE) signoff-tattler_cu spares-final-tattler_cu die-shapes-tattler_cu slot-tattler_cu
 	$(MAKE) own-checks
-	$(MAKE) signoff-tattler_cu_eco1 spares-final-tattler_cu_eco1 die-shapes-tattler_cu_eco1
+	$(MAKE) signoff-tattler_cu_eco1 spares-final-tattler_cu_eco1 die-shapes-tattler_cu_eco1 slot-tattler_cu_eco1
 	$(MAKE) own-checks-tattler_cu_eco1
 	$(MAKE) signoff-grade_900
 

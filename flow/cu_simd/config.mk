@@ -44,6 +44,11 @@ export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -exclude left:* -exclude top:* -exclude bottom:*
+# Every signal pin then takes the place of release 1.2's layout, so that a
+# new placement keeps the slot that the top and the 900 MHz grade are built
+# for; the slot check (make slot-cu_simd) compares it with release 1.3
+export POST_IO_PLACEMENT_TCL = $(FLOW_DIR)/common/pin_places.tcl
+export PIN_PLACES = $(FLOW_DIR)/cu_simd/pin_places.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
