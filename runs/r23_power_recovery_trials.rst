@@ -1023,6 +1023,9 @@ sign-off decide: trial G's partition meets both.
 Main line
 ---------
 
+First layout
+~~~~~~~~~~~~
+
 The flow of trial G was committed and ``make signoff NUM_CORES=8
 SIGNOFF_JOBS=10 SIGNOFF_RECORD=1`` run in the project's build; the first
 attempt without ``SIGNOFF_RECORD`` stopped at ``cu_simd`` on the ``record``
@@ -1057,6 +1060,18 @@ under release 1.3's +13.65 ps, so the hold guard is missed there by that
 much, and the idle share rose from 12.7% to 12.9%. The ECO stage made the
 ECO level again on the new top in metal alone (22 nets, worst hold 10.0 ps
 at the fast corner by the stage's own timing).
+
+The slot check written after this run (``scripts/slot.py``, with
+references from release 1.3's routed DEFs) found 237 of the partition's
+238 signal pins moved: the 800 MHz partition took its pins from the pin
+placer, which follows the placement, while the 900 MHz partition already
+kept release 1.2's places. The top, its ECO level and the grade's levels
+passed the check on trial F's layouts. Sign-off passes such a partition,
+since the top is laid out from its abstract, but the slot is not that of
+release 1.3. The partition now keeps release 1.2's pin places, as the
+grade's does, and ``make signoff`` checks the slot of every level. This
+first layout's ECO level was being signed off when the run was stopped for
+the second.
 
 What was not run
 ----------------

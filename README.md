@@ -286,11 +286,14 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make tattler_cu_eco1-eco` | the ECO stage alone: patch, synthesize, compare, rewire the spares and route the changed nets of the routed top |
 | `make tattler_cu_eco1-timing-stop` | shows the ECO stage stopping on a timing miss, at a margin of 1,000 ps |
 | `make own-checks-grade_900` | the own checks on the 900 MHz grade, with its simulations at 1.110 ns |
+| `python3 scripts/own/idle_power.py` | the idle-power check alone, with the power of both windows by group, level and unit (`power_groups.json`, tabled by `scripts/power_table.py`) |
 | `make stage-paths-LEVEL STAGE=4_cts` | the worst setup and hold paths of each path class at a stage (`3_place` or `4_cts`) |
 | `make spare-plan-LEVEL` | writes the level's spare mix (`flow/LEVEL/spare_mix.tcl`) from its synthesized netlist |
 | `make floorplan-rules-LEVEL` | the floorplan check on the globally placed level, spare groups and shapes past the die included |
 | `make spares-final-LEVEL` | checks that every spare and tie cell of the final layout has the master, place and orientation it had after global placement (`make signoff` runs it for each level) |
 | `make die-shapes-LEVEL` | checks that no shape of the final DEF, GDS or abstract lies past the die (`make signoff` runs it for each level) |
+| `make slot-LEVEL` | checks the final DEF's die, ports, pin shapes and pin order against release 1.3's (`flow/slot`, written by `scripts/slot.py`; `make signoff` runs it for each level) |
+| `make signoff SIGNOFF_RECORD=1` | the same, recording each level's main figures in `runs/signoff.csv` after a change that moves them |
 | `make views` | the hand-off views of each level under `build/views/`, after `make signoff` |
 | `make cell-counts` | the placed cells of each routed level and of the whole CU |
 
