@@ -1073,13 +1073,65 @@ grade's does, and ``make signoff`` checks the slot of every level. This
 first layout's ECO level was being signed off when the run was stopped for
 the second.
 
+Second layout, with the partition's pins kept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8 SIGNOFF_JOBS=10 SIGNOFF_RECORD=1`` again, from
+the commit that keeps the partition's pins (``e1ae9fd``). The session
+stopped while the ECO level was being made, so the ECO level and the 900
+MHz grade were not signed off on this layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup at SS / hold at FF
+     - Guard
+   * - ``cu_simd``
+     - SIGNOFF PASS, 28 passed; slot equal to release 1.3's
+     - +49.8 / +17.4 ps
+     - met (+20 / +12.9 ps)
+   * - ``tattler_cu``
+     - SIGNOFF PASS, 29 passed; slot equal to release 1.3's
+     - +131.1 / +4.5 ps (``scan_in[18]`` to
+       ``g_issue[1].u_issue.pending[13]`` SI, both modes)
+     - hold missed (+13.6 ps)
+
+Own checks 7 of 7: flat timing +49.8 ps setup and +4.8 ps hold; SLVT 2.9%,
+0.0% and 2.1% of the CU; idle 4.573 mW against 36.273 mW (12.6%); partition
+utilization 51.7%; IR sums 0.89% VDD and 1.01% VSS; spares unchanged and no
+shape past the die at both levels. Hold buffers: 1,613 in each partition,
+1,809 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 800 MHz CU, mW
+     - Release 1.3
+     - Main line
+   * - full load: clock network / register clocks / register data / logic / leakage
+     - 9.309 / 9.444 / 5.552 / 15.209 / 0.059
+     - 9.721 / 6.474 / 5.200 / 14.819 / 0.058
+   * - full load, total
+     - 39.573
+     - 36.273
+   * - idle: clock network / register clocks / register data / logic / leakage
+     - 3.325 / 0.601 / 0.254 / 0.764 / 0.069
+     - 3.077 / 0.581 / 0.249 / 0.599 / 0.067
+   * - idle, total
+     - 5.013 (12.7%)
+     - 4.573 (12.6%)
+
 What was not run
 ----------------
 
 The trials were judged at the routed layout with the own check and, for F
-and G, with sign-off's timing checks alone. No trial was signed off in
-full, the ECO level was not made on any trial's top, and no trial was
-repeated with a placement change, so the kept steps' gains rest on one
-layout each against the scatter above. The slot check against release
+and G, with sign-off's timing checks alone. The main line's two layouts
+were signed off at the 800 MHz levels only; the ECO level was made in metal
+alone on the first layout's top (22 nets, by the stage's own timing) but
+not signed off, and no layout of the 900 MHz grade from the main line was
+signed off. No trial was repeated with a placement change, so the kept
+steps' gains rest on one layout each against the scatter above. The slot check against release
 1.3's pins and outlines, the Vt and sizing step and RTL clock gating were
 not made.

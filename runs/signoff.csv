@@ -4,18 +4,18 @@ cu_simd,bench_fmas_per_kcycle,8000
 cu_simd,bench_wake_op_cycles,26
 cu_simd,bench_window_end_ns,2593.8
 cu_simd,bench_window_start_ns,1653.8
-cu_simd,cell_area_um2,2496.46
+cu_simd,cell_area_um2,2507.79
 cu_simd,core_area_um2,10092.6
 cu_simd,die_area_um2,10984.7
 cu_simd,excepted_endpoints,0
 cu_simd,exceptions,2
-cu_simd,hold_slack_ns,0.018596
+cu_simd,hold_slack_ns,0.017444
 cu_simd,period_ns,1.25
-cu_simd,power_mw,26.0401
-cu_simd,setup_slack_ns,0.06979
+cu_simd,power_mw,26.0816
+cu_simd,setup_slack_ns,0.049849
 cu_simd,synth_cells,14048
 cu_simd,timed_endpoints,12396
-cu_simd,wire_length_um,108577
+cu_simd,wire_length_um,110695
 cu_simd_900,bench_cycles,2502
 cu_simd_900,bench_fmas_per_kcycle,8000
 cu_simd_900,bench_wake_op_cycles,24
@@ -38,19 +38,19 @@ tattler_cu,bench_fmas_per_kcycle,8000
 tattler_cu,bench_wake_op_cycles,26
 tattler_cu,bench_window_end_ns,2593.8
 tattler_cu,bench_window_start_ns,1653.8
-tattler_cu,cell_area_um2,4876.11
+tattler_cu,cell_area_um2,4836.89
 tattler_cu,core_area_um2,67513.9
 tattler_cu,die_area_um2,67663.4
 tattler_cu,excepted_endpoints,2
 tattler_cu,exceptions,4
-tattler_cu,hold_slack_ns,0.01356
+tattler_cu,hold_slack_ns,0.004497
 tattler_cu,max_delays_ns,1.25
 tattler_cu,period_ns,1.25
-tattler_cu,power_mw,122.49
-tattler_cu,setup_slack_ns,0.1173
-tattler_cu,synth_cells,21075
+tattler_cu,power_mw,122.533
+tattler_cu,setup_slack_ns,0.131094
+tattler_cu,synth_cells,21215
 tattler_cu,timed_endpoints,33472
-tattler_cu,wire_length_um,317324
+tattler_cu,wire_length_um,310962
 tattler_cu_900,bench_cycles,2502
 tattler_cu_900,bench_fmas_per_kcycle,8000
 tattler_cu_900,bench_wake_op_cycles,24

@@ -36,13 +36,15 @@ The main line's flow carries the steps that run R23 kept: clock gates on
 the partition's storage from synthesis, the partition's spare flops on its
 gated clock, the partition's hold repaired to 25 ps, the top's port input
 registers asked 40 ps early, and SRAM clock taps only from ungated tree
-buffers. Its 800 MHz levels read SIGNOFF PASS (R23: `cu_simd` setup +69.8
-ps and hold +18.6 ps, `tattler_cu` +117.3 and +13.56 ps) and pass the own
-checks, at 36.25 mW full load and 4.69 mW idle (12.9%) against release
-1.3's 39.57 and 5.01 mW (12.7%) and the targets of 35.6 and 4.01 mW. Its
-trial F, without the partition's larger hold margin, read 35.64 and 4.45
-mW, and 40.91 and 5.57 mW at 900 MHz (targets 40.1 and 4.83 mW). No power
-target is met yet, and release 1.3 (`2235661`) is the signed-off release.
+buffers, with the partition's pins kept at release 1.2's places. Its 800
+MHz levels read SIGNOFF PASS with their slot equal to release 1.3's (R23:
+`cu_simd` setup +49.8 ps and hold +17.4 ps, `tattler_cu` +131.1 and +4.5
+ps) and pass the own checks, at 36.27 mW full load and 4.57 mW idle (12.6%)
+against release 1.3's 39.57 and 5.01 mW (12.7%) and the targets of 35.6 and
+4.01 mW. The top's hold misses the guard of +13.6 ps. The ECO level and the
+900 MHz grade have not been signed off from the main line; trial F read
+40.91 and 5.57 mW at 900 MHz (targets 40.1 and 4.83 mW). No power target is
+met yet, and release 1.3 (`2235661`) is the signed-off release.
 
 The 900 MHz grade is **signed off** and released. Release 1.3 (run R22)
 adds it beside release 1.2.1, whose three levels it rebuilds byte for byte:
@@ -72,8 +74,8 @@ commit `436329e`), and the outlines are frozen at 94.176 x 116.64 um and
 | Channel between partitions | at most 12 um | 11.04 um | R18 | 11.04 um | R20 |
 | SLVT share | at most 32% a level and over the CU | 3.6% partition, 0.0% top, 2.5% of the CU | own check, R18 | 5.4%, 4.3%, 5.0% | own check, R20 |
 | Idle standard-cell power | at most 15% of full load | 12.7% (5.01 of 39.57 mW) | own check, R18 | 13.6% (6.04 of 44.59 mW) at 900 MHz | own check, R20 |
-| Full-load standard-cell power of the CU (release 1.4 target) | at most 35.6 mW, 40.1 mW at 900 MHz | 39.57 mW in release 1.3; 36.25 mW on the main line, 35.64 mW in trial F | own check, R18; R23 | 44.59 mW in release 1.3; 40.91 mW in trial F | own check, R20; R23 |
-| Idle standard-cell power of the CU (release 1.4 target) | at most 4.01 mW, 4.83 mW at 900 MHz | 5.01 mW in release 1.3; 4.69 mW on the main line, 4.45 mW in trial F | own check, R18; R23 | 6.04 mW in release 1.3; 5.57 mW in trial F | own check, R20; R23 |
+| Full-load standard-cell power of the CU (release 1.4 target) | at most 35.6 mW, 40.1 mW at 900 MHz | 39.57 mW in release 1.3; 36.27 mW on the main line, 35.64 mW in trial F | own check, R18; R23 | 44.59 mW in release 1.3; 40.91 mW in trial F | own check, R20; R23 |
+| Idle standard-cell power of the CU (release 1.4 target) | at most 4.01 mW, 4.83 mW at 900 MHz | 5.01 mW in release 1.3; 4.57 mW on the main line, 4.45 mW in trial F | own check, R18; R23 | 6.04 mW in release 1.3; 5.57 mW in trial F | own check, R20; R23 |
 | Static IR drop, partition (estimate) | 1.5% | 0.43% VDD, 0.53% VSS | R18 | 0.60% VDD, 0.61% VSS | R20 |
 | Static IR drop, top (estimate) | 1.0% | 0.43% VDD, 0.56% VSS | R18 | 0.63% VDD, 0.63% VSS | R20 |
 | Static IR drop, sum per rail (estimate) | 2.5% | 0.85% VDD, 1.09% VSS | own check, R18 | 1.23% VDD, 1.23% VSS | own check, R20 |
@@ -209,23 +211,24 @@ and its bench, coverage, mutants and early sign-off in the landing checks.
 Open or weak:
 
 - Release 1.4's power targets are not met (run R23). The main line's 800
-  MHz layouts read 36.25 mW full load (target 35.6) and 4.69 mW idle
-  (target 4.01), an idle share of 12.9% against release 1.3's 12.7%; trial
-  F read 35.64 and 4.45 mW, and 40.91 and 5.57 mW at 900 MHz (targets 40.1
-  and 4.83). What limits idle is the top's clock tree above its 842 storage
-  gates (2.8 mW on about 250 buffers, 13 levels deep to meet the
-  partitions' latency), which neither smaller tree cells (trial B) nor
-  gates drawn together (trial E) lowered, the top's ungated registers (0.58
-  mW; gates on smaller sets, trial H, gave 0.18 mW back for more tree) and
-  the port and hold buffers on ``ld_data`` (0.65 mW). The partition's hold
-  margin of 25 ps, which brought its sign-off hold to +18.6 ps, added hold
-  buffers (1,716 against 325) that cost 0.36 mW at full load. The top's
-  sign-off hold is +13.56 ps against release 1.3's +13.65 ps, 0.09 ps under
-  the hold guard. The kept steps rest on one layout each; the post-tree rule
+  MHz layouts read 36.27 mW full load (target 35.6) and 4.57 mW idle
+  (target 4.01); trial F read 35.64 and 4.45 mW, and 40.91 and 5.57 mW at
+  900 MHz (targets 40.1 and 4.83). What limits idle is the top's clock tree
+  above its 842 storage gates (2.7 mW on about 250 buffers, 13 levels deep
+  to meet the partitions' latency), which neither smaller tree cells
+  (trial B) nor gates drawn together (trial E) lowered, the top's ungated
+  registers (0.58 mW; gates on smaller sets, trial H, gave 0.18 mW back for
+  more tree) and the port and hold buffers on ``ld_data`` (0.60 mW). The
+  partition's hold margin of 25 ps, which brought its sign-off hold over
+  the guard, added hold buffers (1,613 against 325) that cost about 0.36 mW
+  at full load.
+- The main line's top reads hold +4.5 ps at FF on a scan input port
+  (``scan_in[18]``), under the guard of +13.6 ps; its first layout read
+  +13.56 ps. The ECO level and the 900 MHz grade were not signed off from
+  the main line. The kept steps rest on one layout each; the post-tree rule
   that no path class be worse than release 1.3's is not met, and the classes
   move as far between layouts that differ only in placement; the Vt and
-  sizing step, RTL clock gating, the slot check against release 1.3 and the
-  release run were not made.
+  sizing step, RTL clock gating and the release run were not made.
 - The 900 MHz grade closed at its first layout after synthesis against
   1.110 ns, so no Vt, sizing, clock-advance or RTL step of the plan's order
   was needed or tried. Its margins are small: +41.4 ps setup and +9.7 ps
