@@ -72,11 +72,15 @@ export MACRO_CLOCK_ADVANCE = 85
 export PRE_CTS_TCL = $(FLOW_DIR)/cu_simd/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
-# Hold is repaired to 25 ps: with the storage clock gates the flow's hold
-# at the load-queue port registers read 10 ps more than sign-off's (run R23)
-export HOLD_SLACK_MARGIN = 25
+# Hold is repaired to 15 ps on estimated wires here and after global
+# routing, and to ROUTED_HOLD_MARGIN on the extracted wires once routed: the
+# estimates read the load-queue port paths about 10 ps clearer than sign-off
+# does (run R23)
+export HOLD_SLACK_MARGIN = 15
+export ROUTED_HOLD_MARGIN = 16
 
 # Routing and final reports
+include $(PROJECT_DIR)/tools/routed_hold.mk
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/final_report.tcl
 
 # Reports

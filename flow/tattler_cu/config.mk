@@ -95,6 +95,9 @@ export SRAM_CLOCK_LEAD = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/tattler_cu/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
+# Hold asked again on the extracted wires once routed, where the estimates
+# had read port paths to the scan registers 10 to 17 ps clearer (run R23)
+export ROUTED_HOLD_MARGIN = 16
 
 # Final report: the power-only layers need a resistance for the drop
 # analysis, and each corner reads the extracted parasitics
@@ -111,3 +114,4 @@ export SKIP_REPORT_METRICS = 1
 
 # Settings that only the router takes
 include $(PROJECT_DIR)/tools/tattler_cu_layout.mk
+include $(PROJECT_DIR)/tools/routed_hold.mk

@@ -26,7 +26,7 @@ tattler_cu_EARLY = $(REAL_BUILD)/tattler_cu/synth/tattler_cu.v
 tattler_cu_CTS_FILES = flow/tattler_cu/config.mk flow/tattler_cu/clock_prepare.tcl flow/tattler_cu/sram_clock.tcl \
 	flow/tattler_cu/post_cts.tcl flow/tattler_cu/hold_classes.tcl flow/common/post_cts.tcl $(tattler_cu_SDC)
 
-tattler_cu_ROUTE_FILES = flow/tattler_cu/config.mk $(wildcard tools/tattler_cu_*)
+tattler_cu_ROUTE_FILES = flow/tattler_cu/config.mk $(wildcard tools/tattler_cu_*) tools/routed_hold.tcl tools/routed_hold.mk
 
 # The pin places replace the pin placer's result
 tattler_cu_PLACE_FILES = flow/tattler_cu/config.mk flow/common/scan_stitch.tcl flow/common/pre_place_repair.tcl \
