@@ -1123,6 +1123,76 @@ shape past the die at both levels. Hold buffers: 1,613 in each partition,
      - 5.013 (12.7%)
      - 4.573 (12.6%)
 
+Hold at its cause: trials I, J and K
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second layout's top missed its hold guard at ``scan_in[18]`` to
+``g_issue[1].u_issue.pending[13]`` SI (+4.5 ps at FF). The flow's own timer
+on the routed database with the extracted parasitics reads that path at
++5.6 ps, and with the global-route estimates at +22.7 ps. The estimates
+give the long wire from the west edge more delay than the extraction does
+(data path 70.0 ps against 47.6 ps), so the hold repair after global
+routing took the path as 15 ps clear. The partition's 10 ps gap at the
+load-queue port registers, which trial G had covered with a 25 ps margin,
+has the same cause.
+
+The fix repairs hold once more after detailed routing, on the extracted
+wires, padding only the ends under 16 ps, and routes the new cells. On the
+second layout's routed top a first try that also padded ends which met the
+margin narrowly took 914 buffers and 1,097 resized cells; padding only the
+ends under the margin took 52 buffers to bring the worst hold from +4.3 to
++16.1 ps. The partition's margin before routing went back to 15 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change and reason
+     - Result (800 MHz CU, full load / idle)
+     - Kept
+   * - I
+     - Partition hold margin 15 ps before routing, and hold repaired to 16
+       ps on the extracted wires after detailed routing at both levels
+     - 35.722 / 4.365 mW (12.2%); hold buffers 377 per partition (291
+       after the tree, 56 after global routing, 30 after detailed
+       routing) against 1,613, and 1,837 at the top. Sign-off's ``slack``,
+       ``clocks`` and ``electrical``: partition +55.1 / +15.2 ps, top +59.0
+       / +15.0 ps, both guards met
+     - yes: the main line's flow
+   * - J
+     - I, with the repairs after the tree and after global routing also
+       padding only the ends under the margin
+     - 36.410 / 5.058 mW; partition hold buffers 357, top 1,828. The top's
+       tree took 1,162 buffers against trial I's 958 with partition views
+       that differ by under 0.5 ps, so the top's idle clock network rose
+       0.70 mW
+     - no: no hold buffers saved
+   * - K
+     - I, with the partition's logic sized down and set to a higher
+       threshold where setup slack exceeded 60 ps after the tree (the
+       plan's sizing and Vt step; 2,475 cells changed, 2,075 of them in
+       threshold)
+     - 35.947 / 4.585 mW; partition logic 13.691 mW against 13.682 mW, top
+       tree 1,017 buffers. The partition's logic is 92% RVT already, the
+       highest threshold in the flow, so the step gains nothing
+     - no
+   * - none
+     - Top tree buffers over the layouts of this run
+     - 958 (I), 985 (second layout), 1,017 (K), 1,101 (release 1.3),
+       1,162 (J); each 100 buffers are about 0.3 mW in idle
+     - finding
+
+Trial I's post-tree worst paths by class (ps, setup / hold): partition FMA
+stages 1 to 4 +37.9 / +42.9, +68.1 / +20.8, +55.4 / +21.5, +180.0 / +15.4,
+port inputs +245.6 / +16.0, port outputs +248.8 / +52.6; top ``srst_n``
+inputs +126.4 / +55.8, other inputs +77.6 / +17.6, issue +51.8 / +28.1,
+load return +126.4 / +16.6, store path +77.6 / +19.4, into partitions +88.6
+/ +63.5, from partitions +282.9 / +41.2. The top's other inputs, issue,
+store path and into partitions classes are worse than release 1.3's
+post-tree figures, as in trials A to H.
+
+All three trials ran with six threads from the main line's synthesis.
+
 What was not run
 ----------------
 
