@@ -913,13 +913,15 @@ def main():
         master = library[cell["master"]]
         if found is not None and inverted and len(master["inputs"]) > 1:
             return invert(found)
-        instance = f"{args.prefix}_cell{len(new_cells)}"
         output = f"{args.prefix}_net{len(new_nets)}"
         new_nets[net] = output
         pins = {}
         for input_pin in master["inputs"]:
             pins[input_pin] = build(cell["pins"].get(input_pin, "1'b0"))
         pins[pin] = output
+
+        # Name the cell once its inputs are built, since they may add cells
+        instance = f"{args.prefix}_cell{len(new_cells)}"
         new_cells[instance] = {"master": cell["master"], "pins": pins, "from": name}
         return output
 

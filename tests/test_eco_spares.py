@@ -64,7 +64,7 @@ def new_netlist(gate):
     """The changed RTL's netlist: r1 <= f(a, c, ...) & b, with f from gate."""
     cells = [gate, "AND2x2_ASAP7_75t_R g1 (.A(n0), .B(b), .Y(n1));",
              "DFFHQNx1_ASAP7_75t_R r1 (.CLK(sclk), .D(n1), .QN(q1));", "BUFx2_ASAP7_75t_R out (.A(q1), .Y(y));"]
-    wires = ["n0", "n1", "q1"] + (["q0"] if "q0" in gate else [])
+    wires = ["n0", "n1", "q1"] + [name for name in ("q0", "m0") if f"({name})" in gate]
     return module(["sclk", "a", "b", "c", "d"], ["y"], wires, cells)
 
 
@@ -156,3 +156,15 @@ def test_new_register_goes_to_a_spare_flop(tmp_path):
     assert "eco_move {spare_grid00_3} D {sparetie_grid00_d_net} {a}" in edits
     assert "eco_move {g1} A {a} {spare_grid00_3_scan}" in edits
     assert "dbInst_create" not in edits
+
+
+def test_chained_new_gates_each_take_a_spare(tmp_path):
+    # The new OR2 reads an inverter of the changed netlist, which the patch
+    # builds inside the OR2; both gates must reach the patched netlist
+    code, output, summary = patch(tmp_path, "INVx1_ASAP7_75t_R g0a (.A(c), .Y(m0)); "
+                                            "OR2x2_ASAP7_75t_R g0b (.A(a), .B(m0), .Y(n0));")
+    assert code == 0, output
+    functions = sorted(spare["function"] for spare in summary["spares"])
+    assert functions == ["INV", "OR2"], summary["spares"]
+    assert len({spare["spare"] for spare in summary["spares"]}) == 2
+    assert "patched netlist agrees with the new one" in output
