@@ -567,8 +567,8 @@ found, and the plan was changed for each.
      - The tree's cell types and Vt are chosen in the clock step alone; Vt
        recovery leaves clock-network cells alone; neither target counts on
        Vt.
-     - The Vt mix of clock and logic cells of each level in the release
-       1.4 record
+     - The Vt mix of clock and logic cells of each level in run R24
+       (release 1.4)
    * - P2
      - After the tree with placement parasitics, R20 reads the grade
        partition's FMA stages 1 and 2 at +9.6 and +9.5 ps against +41.4 ps
@@ -578,8 +578,8 @@ found, and the plan was changed for each.
      - The +20 ps setup guard holds at sign-off (routed, SS, ``func``). At
        the post-tree judgement each path class must be no worse than its
        release 1.3 post-tree figure.
-     - Each trial's post-tree paths by class; the sign-off setup of each
-       level in the release run
+     - Each trial's post-tree paths by class (R23); the sign-off setup of
+       each level in run R24
    * - P3
      - Hold at FF is +13.6 ps at the top, +12.9 ps in the partition and
        +9.7 ps in ``cu_simd_900``. A hold step that trims delay cells can
@@ -590,7 +590,8 @@ found, and the plan was changed for each.
      - Hold at FF in both modes stays no lower than release 1.3's figure at
        each level; a step that touches hold is accepted only after the ECO
        level has been made on that top and has passed its timing.
-     - The ECO level's sign-off on each top that changes hold
+     - The ECO level's sign-off on each top that changes hold (R24, on the
+       top with hold repaired after routing)
    * - P4
      - The partition's gate is fixed at its clock pin beside its enable
        register and reset stage (row L1). At the top, a gate moved down to

@@ -9,10 +9,9 @@ interface*. These notes give what you need to connect, constrain and check
 the block in the chip.
 
 Figures name the run that produced them, and the run records describe each
-run. Layout figures of both levels come from run R15, which laid out the
-partition and the top of release 1.2 with their spare cells, and from R18,
-which laid the top of release 1.2.1 out again with the same pins, where the
-top's figures changed. Figures that rest on the typical-only SRAM views are
+run. Layout figures come from run R24, the release run of release 1.4,
+which laid every level out again in the slot of release 1.3 with lower
+standard-cell power. Figures that rest on the typical-only SRAM views are
 marked as estimates.
 
 Pins
@@ -155,34 +154,33 @@ mean at any of the three corners.
      - Slew at TT
      - Run
    * - ``tattler_cu``, ``sclk``
-     - 368.5 ps
-     - 275.0 ps
-     - 222.6 ps
-     - 32.0 ps
-     - 21.1 ps
-     -
-     - R18
+     - 359.4 ps
+     - 268.1 ps
+     - 217.1 ps
+     - 51.4 ps
+     - 41.3 ps
+     - 28.8 ps
+     - R24
    * - ``tattler_cu``, ``refclk``
-     - 68.3 ps
-     - 48.7 ps
-     - 38.3 ps
+     - 52.2 ps
+     - 36.6 ps
+     - 28.5 ps
      -
      -
      -
-     - R18
+     - R24
    * - ``cu_simd``, ``sclk`` from its own clock pin
-     - 282.9 ps
-     - 203.7 ps
-     - 160.4 ps
+     - 297.4 ps
+     - 212.1 ps
+     - 164.8 ps
      - 14.8 ps
-     - 5.7 ps
-     - 23.9 ps
-     - R15
+     - 6.3 ps
+     - 20.5 ps
+     - R24
 
 Each partition's registers are clocked through the top's tree and then their
-own. Flat timing across both levels meets setup by 50.6 ps and hold by
-12.9 ps (own check, R18). R18 did not record the top's clock slew or the
-``refclk`` port skew, which were 30.0 ps and 0.6 ps in R15.
+own. Flat timing across both levels meets setup by 55.1 ps and hold by
+14.5 ps (own check, R24).
 
 Port budgets
 ------------
@@ -196,8 +194,8 @@ registers on a port path are clocked together with the block's, and you can
 spend the whole budget between them and the pin. The block's port registers
 lie within the port skew above of the mean, and the block's own timing
 already includes that offset. The registers behind the input ports are
-built about 20 ps ahead of the mean on purpose, which gives their hold
-checks that much more room.
+built about 40 ps ahead of the mean on purpose, which gives their hold
+checks that much more room, and is most of the port skew above.
 
 Hold is checked with no delay outside the block, so any delay that you add
 there only helps. Budgets were set for a driver of ``BUFx2_ASAP7_75t_R``
@@ -711,23 +709,23 @@ partition adds to the drop in the top in front of it.
      - Run
    * - ``cu_simd``, from its M6 supply pins
      - 1.5%
-     - 0.43%
-     - 0.53%
-     - R15
+     - 0.47%
+     - 0.47%
+     - R24
    * - ``tattler_cu``, from its M9 pins to its cells and the partitions' pins
      - 1.0%
-     - 0.43%
-     - 0.56%
-     - R18
+     - 0.41%
+     - 0.54%
+     - R24
    * - Both levels
      - 2.5%
-     - 0.85%
-     - 1.09%
-     - own check, R18
+     - 0.88%
+     - 1.01%
+     - own check, R24
    * - Left of the 2.5%
      -
-     - 1.65%
-     - 1.41%
+     - 1.62%
+     - 1.49%
      -
 
 All drops are estimates. The sum of both levels is taken before rounding,
@@ -745,6 +743,39 @@ their budget. The two staging macros count 2.22 mW each below theirs, and
 the top's sign-off configuration adds that shortfall to each, so the drops
 above include it.
 
+Standard-cell power
+-------------------
+
+The standard-cell power of the CU, without the macros, is measured by the
+project's own idle-power check at the typical corner with the layout's
+parasitics. Full load is the locked bench's workload window (8,000 FMAs per
+1,000 cycles), and idle is its longest idle window, in which every
+partition is stopped at its clock entry while ``sclk`` runs and
+``ld_data`` still toggles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 800 MHz grade
+     - 900 MHz grade
+     - Run
+   * - Full load
+     - 35.72 mW (release 1.3: 39.57 mW)
+     - 41.16 mW (release 1.3: 44.59 mW)
+     - own check, R24
+   * - Idle
+     - 4.37 mW (release 1.3: 5.01 mW)
+     - 5.82 mW (release 1.3: 6.04 mW)
+     - own check, R24
+   * - Idle share of full load
+     - 12.2%
+     - 14.1%
+     - own check, R24
+
+Most of the idle power is the top's clock tree above its storage gates,
+which runs whenever ``sclk`` runs.
+
 SRAM-based estimates
 --------------------
 
@@ -753,8 +784,9 @@ derate on the macros' arcs. These figures rest on it and are estimates:
 
 - every timing path into and out of an SRAM, and the read cycle of the
   register files in particular,
-- the power of the macros, and with it the workload power of 125.9 mW at the
-  typical corner (R18), of which 120.9 mW is in the partitions and SRAMs,
+- the power of the macros, and with it the workload power of 122.0 mW at the
+  typical corner (R24), of which 117.9 mW is in the partitions and
+  SRAMs,
 - every IR drop above.
 
 Hand-off views
@@ -829,25 +861,23 @@ of 2 cycles of ECO 1, which the 900 MHz grade takes in as RTL.
      - 250 ps
      - 222 ps, a fifth of the period
    * - Mean ``sclk`` arrival at the top's registers, SS
-     - 368.5 ps
-     - 377.2 ps
+     - 359.4 ps
+     - 365.2 ps
    * - Port registers' spread about the mean, SS
-     - 21.1 ps of 62.5 allowed
-     - 26.3 ps of 55.5 allowed
+     - 41.3 ps of 62.5 allowed
+     - 38.6 ps of 55.5 allowed
    * - Power of a 128x64 and a 64x256 in the IR analysis (estimate)
      - 2.29 and 4.5 mW
      - 2.58 and 5.07 mW
    * - Static IR drop VDD / VSS, partition and top (estimate)
-     - 0.43 / 0.53% and 0.43 / 0.56%
-     - 0.60 / 0.61% and 0.63 / 0.63%
+     - 0.47 / 0.47% and 0.41 / 0.54%
+     - 0.67 / 0.60% and 0.46 / 0.61%
    * - Workload power of the CU (estimate)
-     - 125.9 mW
-     - 141.3 mW
+     - 122.0 mW
+     - 137.7 mW
 
-The grade's figures come from R20, which signed off both its levels in the
-project's build, and release 1.3 (R22) gave them again from a clean
-checkout of ``2235661`` on the same GDS. Its views are those of release 1.3,
-written by ``make views`` under ``build/views/cu_simd_900`` and
+The grade's figures come from R24, the release run of release 1.4. Its
+views are written by ``make views`` under ``build/views/cu_simd_900`` and
 ``build/views/tattler_cu_900``.
 
 The two grades share no layout. A fix inside the partition is an ECO of each

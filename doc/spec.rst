@@ -1360,6 +1360,90 @@ stood on the ungated branch (most of the partition's 0.12 mW of idle clock
 power). Leakage is under 0.1 mW
 at the typical corner. Run R23 gives the tables by level and unit.
 
+Recovery in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps five steps, each taken on a cause that the breakdown
+gave. Run R23 records every trial, kept or not, with its power by group and
+its timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cause
+     - Effect when laid out (800 MHz CU)
+   * - Clock gates from synthesis on the storage of the load queue, the
+       banks, the sequencer, the writeback stage, the collectors and the
+       integer unit, on sets of 8 bits and more
+     - Registers that load on few workload cycles took 4.2 mW of clock
+       pins against 1.0 mW of data
+     - Full load 3.35 mW lower (trial A)
+   * - The partition's spare flops on its gated clock
+     - On the ungated branch they had a line of twelve tree buffers from
+       the clock pin, which ran in idle
+     - The partition's idle clock power 0.12 mW lower (trial F)
+   * - The top's port input registers clocked 40 ps ahead of the mean
+       arrival
+     - Their data comes at the mean with a hold budget of 0, so the hold
+       repair padded the ``ld_data`` bits, which the bench drives in both
+       windows
+     - Top hold buffers 2,444 to 1,860, idle 0.20 mW lower (trial C)
+   * - SRAM clock taps only from tree buffers with no clock gate above them
+     - A tap below a storage gate would stop an SRAM's clock (row P4)
+     - None on power
+   * - Hold repaired to 15 ps before routing and to 16 ps on the extracted
+       wires after detailed routing, at ends that miss it only
+     - The estimates before routing give long data wires more delay than
+       extraction, so port paths read 10 to 17 ps clearer than at sign-off
+     - Partition hold buffers 1,613 to 377, and both hold guards met
+       (trial I)
+
+Smaller tree cells, gates drawn together, gates on sets of 4 bits, repairs
+that pad only missed ends before routing, and sizing and threshold changes
+on logic with setup slack were tried and not kept. The partition's logic is
+92% RVT already, the highest threshold in the flow, so the sizing and
+threshold step changed 2,475 cells for no gain (trial K). RTL clock gating
+was not tried. The registers that the breakdown names have gates from
+synthesis, or load in small sets whose gates cost more tree than they save
+(trial H).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own idle-power check)
+     - Release 1.3
+     - Release 1.4 (R24)
+     - Target
+   * - Full-load standard-cell power of the CU, 800 MHz
+     - 39.57 mW
+     - 35.72 mW
+     - at most 35.6 mW, missed
+   * - Idle standard-cell power of the CU, 800 MHz
+     - 5.01 mW (12.7%)
+     - 4.37 mW (12.2%)
+     - at most 4.01 mW, missed
+   * - Full-load standard-cell power of the CU, 900 MHz
+     - 44.59 mW
+     - 41.16 mW
+     - at most 40.1 mW, missed
+   * - Idle standard-cell power of the CU, 900 MHz
+     - 6.04 mW (13.6%)
+     - 5.82 mW (14.1%)
+     - at most 4.83 mW, missed
+
+The idle power that remains at 800 MHz is the top's clock tree above its
+842 storage gates (2.6 mW on about 250 ``BUFx12f``, 13 levels deep to
+match the partitions' insertion delay of 255 to 322 ps at the slow
+corner), the top's ungated
+registers (0.58 mW) and the port and hold buffers on ``ld_data`` (about
+0.5 mW). The top's tree also moves by up to 200 buffers, 0.7 mW in idle,
+between layouts that differ only in the partition's hold buffers (958 to
+1,162 buffers in R23), which is more than the gains left to take at the
+top. A shallower top tree needs the partitions' latency taken out of the
+top's balance, which moves every interface path between the levels by that
+latency; release 1.4 does not make that change.
+
 One-lane variant
 ----------------
 
