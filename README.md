@@ -12,14 +12,14 @@ with spare cells in both levels for fixes in metal alone. A 900 MHz grade
 
 ![Routed top level: four partitions beside the spine, op buffer at the north end, load staging at the south end](doc/img/tattler_cu_routed.png)
 
-The picture shows the routed top of run R18 with its supply straps hidden and
+The picture shows the routed top of run R24 with its supply straps hidden and
 the partitions drawn as their abstracts. `make tattler_cu-picture` writes it
 from the final layout. `make cu_simd-picture` draws the routed partition
 with each unit's registers and the spare groups in colour
 (`doc/img/cu_simd_routed.png`), and `make tattler_cu-spares-picture` the
 top's spare groups (`doc/img/tattler_cu_spares.png`, R15). The 900 MHz
 grade's routed levels are drawn in `doc/img/cu_simd_900_routed.png` and
-`doc/img/tattler_cu_900_routed.png` (R20).
+`doc/img/tattler_cu_900_routed.png` (R24).
 
 ## Status
 
