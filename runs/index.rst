@@ -251,6 +251,16 @@ estimates.
      -
      -
      - `R23 power recovery trials <r23_power_recovery_trials.rst>`_
+   * - R24
+     - all five, release 1.4
+     - release bars, SIGNOFF PASS; views complete
+     - +55.1, +59.0, +59.0, +33.0, +50.3 (SS)
+     - 0
+     - +15.2, +15.0, +15.0, +15.2, +15.4 (FF)
+     - 0
+     - 0
+     - as the project build
+     - `R24 release 1.4 <r24_release_1_4.rst>`_
 
 RTL freeze
 ----------
@@ -273,4 +283,4 @@ same change from the same patches in metal alone on the new top (R16). The
 RTL is unchanged. Release 1.2.1 changes no RTL. The 900 MHz grade builds
 from a copy with both ECO 1 patches and no patch of its own (R20), and
 release 1.3 changes no RTL (R22). The power recovery of R23 changes no RTL:
-the partition's new clock gates come from synthesis.
+the partition's new clock gates come from synthesis. Release 1.4 changes no RTL (R24).

@@ -23,13 +23,13 @@ grade's routed levels are drawn in `doc/img/cu_simd_900_routed.png` and
 
 ## Status
 
-The 800 MHz grade is **signed off** at the frozen outline with its spare
-cells. Release 1.2.1 (run R19) keeps the partition of release 1.2 byte for
-byte and lays the top out again with no shape past its die and with the
-signal pins of release 1.2. The whole sign-off reads SIGNOFF PASS at
-`cu_simd`, `tattler_cu` (with the partition's run passed on the same GDS) and
-the ECO'd top `tattler_cu_eco1` (wake latency 2 cycles, made in metal alone
-on four of the top's spares). `signoff/pending` is empty.
+Both grades are **signed off** and released as release 1.4 (run R24): the
+800 MHz partition `cu_simd`, its top `tattler_cu` and the ECO'd top
+`tattler_cu_eco1` (wake latency 2 cycles, made in metal alone on spares of
+the top), and the 900 MHz grade `cu_simd_900` and `tattler_cu_900` in the
+same slot. The RTL is frozen as of commit `7e7c614`, with one change since
+(the scan ports, commit `436329e`), and the outlines are frozen at 94.176 x
+116.64 um and 276.912 x 244.35 um for both grades.
 
 Release 1.4 (run R24) lowers the standard-cell power of both grades with
 the function, slot, limits and bench of release 1.3. It keeps five steps of
@@ -43,17 +43,9 @@ metal alone on eight spares of the new top, and the own checks passing on
 both 800 MHz tops and on the grade. The CU takes 35.72 mW at full load and
 4.37 mW in idle (12.2%) at 800 MHz, against 39.57 and 5.01 mW in release
 1.3, and 41.16 and 5.82 mW (14.1%) at 900 MHz, against 44.59 and 6.04
-mW. No power target is met, and the idle share at 900 MHz rose above release 1.3's. These stand in `signoff/pending` with what limits them. Every hold and setup guard holds.
-
-The 900 MHz grade is **signed off** and released. Release 1.3 (run R22)
-adds it beside release 1.2.1, whose three levels it rebuilds byte for byte:
-a clean checkout of `2235661` read SIGNOFF PASS at all five levels, at
-`cu_simd_900` and `tattler_cu_900` (the top with the grade partition's passed
-run) as well, passed the own checks on both 800 MHz tops and on the grade,
-passed `--release` at each level and wrote the views of all five. The
-RTL is frozen as of commit `7e7c614`, with one change since (the scan ports,
-commit `436329e`), and the outlines are frozen at 94.176 x 116.64 um and
-276.912 x 244.35 um for both grades.
+mW. No power target is met, and the idle share at 900 MHz rose above
+release 1.3's. These stand in `signoff/pending` with what limits them.
+Every hold and setup guard holds.
 
 | Target | Limit | 800 MHz grade | Run | 900 MHz grade | Run |
 |---|---|---|---|---|---|
@@ -110,7 +102,7 @@ it off from a clean checkout. The repository holds no tags.
 | 1.2 | `a524b31` | R17 | both levels with spare cells, and the ECO'd top made in metal alone on four of them |
 | 1.2.1 | `5f80036` | R19 | release 1.2's partition, the top with no shape past its die and release 1.2's pins, and the ECO'd top made again on it |
 | 1.3 | `2235661` | R22 | release 1.2.1's three levels byte for byte, and the 900 MHz grade `cu_simd_900` and `tattler_cu_900` in the same slot |
-| 1.4 | see R24 | R24 | all five levels laid out again with lower standard-cell power at both grades, in release 1.3's slot, with the ECO'd top made again in metal alone |
+| 1.4 | `22817ca` | R24 | all five levels laid out again with lower standard-cell power at both grades, in release 1.3's slot, with the ECO'd top made again in metal alone |
 
 Run R11 rebuilt release 1.0 with `make signoff NUM_CORES=6` (SIGNOFF PASS at
 both levels, own checks 7 of 7), then ran `signoff run signoff/NAME.toml
@@ -185,7 +177,7 @@ level's die, ports, pin shapes and pin order to release 1.3's. The ECO
 patch search now names a patch cell after the cells that build its inputs,
 since the new top's patch reads inverters of the changed netlist (eight
 spares, 32 nets routed again). Run R24 rebuilt it from a clean checkout of
-the release commit (`NUM_CORES=8`, sign-off `-j 12`), with every GDS and DEF equal to
+`22817ca` (`NUM_CORES=8`, sign-off `-j 12`), with every GDS and DEF equal to
 the project build's, and release 1.3 rebuilt from `2235661` gave R22's GDS
 and DEF checksums at all five levels.
 
@@ -252,13 +244,13 @@ Open or weak:
 - The post-tree rule that no path class be worse than release 1.3's is not
   met (R23), and the classes move as far between layouts that differ only
   in placement. The sign-off guards are met at every level.
-- The 900 MHz grade closed at its first layout after synthesis against
-  1.110 ns, so no Vt, sizing, clock-advance or RTL step of the plan's order
-  was needed or tried. Its margins are small: +41.4 ps setup and +9.7 ps
-  hold in the partition (a port input register), +37.0 ps setup at the top.
-  Its layouts were built with `NUM_CORES=4` (R20), and a clean checkout
-  built them again with `NUM_CORES=8` to the same GDS bytes (R21, and
-  release 1.3 in R22).
+- The 900 MHz grade's margins are small: +33.0 ps setup in the partition
+  and +15.4 ps hold at the top (R24). Its top asks 20 ps of hold after
+  routing against 16 ps at the other levels, because sign-off picks the
+  reference register of the port budgets on the routed tree and the flow
+  keeps the one picked when the tree was built (4 ps apart on the dispatch
+  ports). Picking it again after routing would fix the cause at every
+  level but lays all five out again.
 - The landing checks look for shapes past the die in the partitions'
   placed DEFs and in the top's floorplan, since the top is not placed there.
   The final DEF, GDS and abstract of every level are checked in `make
@@ -314,7 +306,7 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make cell-counts` | the placed cells of each routed level and of the whole CU |
 
 Runs repeat exactly at a fixed thread count. The layouts of releases 1.2,
-1.2.1 and 1.3 were built with `NUM_CORES=8`. The 900 MHz grade gave the same
+1.2.1, 1.3 and 1.4 were built with `NUM_CORES=8`. The 900 MHz grade gave the same
 layouts with `NUM_CORES=4` (R20) and `NUM_CORES=8` (R21). `scripts/pin_places.py` wrote the committed pin lists
 (`flow/LEVEL/pin_places.tcl`) from the routed DEFs of release 1.2.
 
