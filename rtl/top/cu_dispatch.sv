@@ -2,6 +2,7 @@
 
 module cu_dispatch (
   input  logic             sclk,
+  input  logic             gated_clk,
   input  logic             srst_n,
   input  logic             rst_n,
   input  logic             disp_valid,
@@ -64,7 +65,7 @@ module cu_dispatch (
   end
 
   // Write configuration registers 0 and 2
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       simd_enable <= 4'hF;
       hysteresis <= 16'd32;
@@ -112,7 +113,7 @@ module cu_dispatch (
   end
 
   // Count outstanding ops
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     for (int w = 0; w < 16; w++) begin
       if (!rst_n) begin
         in_flight[w] <= '0;

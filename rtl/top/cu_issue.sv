@@ -18,7 +18,8 @@ module cu_issue (
   input  logic             lw_done,
   input  logic [1:0]       lw_done_wave,
   input  logic [4:0]       lw_done_vgpr,
-  output logic [3:0]       resident
+  output logic [3:0]       resident,
+  output logic             quiet
 );
 
   logic [3:0][5:0]   alloc;
@@ -136,6 +137,9 @@ module cu_issue (
       end
     end
   end
+
+  // Nothing moves at the next edge without a head op or a load reply
+  assign quiet = !pick_valid && !cand_valid && !issued;
 
   // Issue, never in two cycles in a row
   assign iss_valid = cand_valid && iss_ready && awake && !issued;

@@ -2,6 +2,7 @@
 
 module cu_load_return (
   input  logic             sclk,
+  input  logic             gated_clk,
   input  logic             srst_n,
   input  logic             rst_n,
   input  logic             ld_valid,
@@ -18,7 +19,8 @@ module cu_load_return (
   output logic [2:0]       lw_row,
   output logic [63:0]      lw_data,
   output logic [3:0]       load_busy,
-  output logic             stage_empty
+  output logic             stage_empty,
+  output logic             quiet
 );
 
   logic              row_valid;
@@ -87,7 +89,7 @@ module cu_load_return (
   );
 
   // Advance staging pointers
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
@@ -105,7 +107,7 @@ module cu_load_return (
   end
 
   // Store staging tags
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     for (int i = 0; i < 64; i++) begin
       if (row_valid && write_ptr == 6'(i)) begin
         tag[i] <= {row_wave, row_vgpr};
@@ -123,7 +125,7 @@ module cu_load_return (
     end
   end
 
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
       drain_row <= '0;
@@ -136,7 +138,7 @@ module cu_load_return (
     end
   end
 
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (read_go) begin
       {drain_wave, drain_vgpr} <= tag[read_ptr];
     end
@@ -148,7 +150,7 @@ module cu_load_return (
   assign lw_data = ram_rdata[64 * drain_row +: 64];
 
   // Return 64 credits after reset, then one per entry read
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (!srst_n || !rst_n) begin
       credit_due <= 7'd64;
       credit_q <= 1'b0;
@@ -163,7 +165,7 @@ module cu_load_return (
   assign ld_credit = credit_q;
 
   // Count replies until written back
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
         replies[s] <= '0;
@@ -180,5 +182,8 @@ module cu_load_return (
   end
 
   assign stage_empty = !row_valid && fill == '0 && !drain_valid;
+
+  // Nothing moves at the next edge without a row or a partition reply
+  assign quiet = stage_empty && credit_due == '0 && !credit_q;
 
 endmodule

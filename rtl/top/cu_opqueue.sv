@@ -2,6 +2,7 @@
 
 module cu_opqueue (
   input  logic             sclk,
+  input  logic             gated_clk,
   input  logic             rst_n,
   input  logic             join_valid,
   input  logic [3:0]       join_wave,
@@ -10,7 +11,8 @@ module cu_opqueue (
   output logic [15:0]      queue_full,
   input  logic [15:0]      issue,
   output logic [15:0]      head_valid,
-  output logic [15:0][63:0] head_op
+  output logic [15:0][63:0] head_op,
+  output logic             quiet
 );
 
   logic [15:0][4:0]  count;
@@ -96,7 +98,7 @@ module cu_opqueue (
   );
 
   // Stage the joining op
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       enq_valid <= 1'b0;
     end else begin
@@ -104,7 +106,7 @@ module cu_opqueue (
     end
   end
 
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (join_valid) begin
       enq_wave <= join_wave;
       enq_direct <= count[join_wave] == '0;
@@ -114,7 +116,7 @@ module cu_opqueue (
   end
 
   // Track refills in flight
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       fetch_valid <= 2'b00;
     end else begin
@@ -122,13 +124,13 @@ module cu_opqueue (
     end
   end
 
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     fetch_wave <= read_wave;
   end
 
   // Count issues a cycle late to keep iss_ready off the counters. A count one too
   // high for a cycle only sends a join through the op buffer instead of direct.
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       issued <= '0;
     end else begin
@@ -137,7 +139,7 @@ module cu_opqueue (
   end
 
   // Update queue state
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     for (int w = 0; w < 16; w++) begin
       if (!rst_n) begin
         count[w] <= '0;
@@ -163,6 +165,9 @@ module cu_opqueue (
     end
   end
 
+  // Nothing moves at the next edge without a join or an issue
+  assign quiet = !enq_valid && fetch_valid == 2'b00 && read_go == 2'b00 && fetch_wave == '0 && issued == '0;
+
   assign queue_full = {count[15][4], count[14][4], count[13][4], count[12][4],
                        count[11][4], count[10][4], count[9][4], count[8][4],
                        count[7][4], count[6][4], count[5][4], count[4][4],
@@ -180,7 +185,7 @@ module cu_opqueue (
     end
   end
 
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     for (int w = 0; w < 16; w++) begin
       if (!rst_n) begin
         head_valid[w] <= 1'b0;
@@ -192,7 +197,7 @@ module cu_opqueue (
     end
   end
 
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     for (int w = 0; w < 16; w++) begin
       if (direct_load[w] || fetch_load[w]) begin
         head_op[w] <= head_bus[w / 8];

@@ -21,7 +21,8 @@ module cu_store_path (
   output logic [4:0]       st_vgpr,
   output logic [31:0]      st_addr,
   output logic [511:0]     st_data,
-  input  logic             st_ready
+  input  logic             st_ready,
+  output logic             quiet
 );
 
   typedef struct packed {
@@ -177,6 +178,9 @@ module cu_store_path (
   assign st_vgpr = head.vgpr;
   assign st_addr = head.addr;
   assign st_data = head.data;
+
+  // Nothing moves at the next edge without a take or partition rows
+  assign quiet = full == 4'b0000 && out_valid == 2'b00;
 
   assign store_empty = busy == 4'b0000 && out_valid == 2'b00;
 

@@ -57,6 +57,20 @@ module tattler_cu (
   logic [3:0]        awake;
   logic              idle;
 
+  // Top clock domains
+  logic              gate_enable;
+  logic              dispatch_clk;
+  logic              queue_clk;
+  logic [3:0]        issue_clk;
+  logic              completion_clk;
+  logic              store_clk;
+  logic              load_clk;
+  logic              queue_quiet;
+  logic [3:0]        issue_quiet;
+  logic              store_quiet;
+  logic              load_quiet;
+  logic              quiet;
+
   // Partition ports
   logic [3:0]        clock_en;
   logic [3:0]        iss_valid;
@@ -86,8 +100,74 @@ module tattler_cu (
     rst_n <= srst_n;
   end
 
+  // Gate each branch of the tree that leaves the always-on trunk. The
+  // partitions, the SRAMs and the input buffers stay on sclk.
+  cu_domain_enable u_domain_enable (
+    .sclk         (sclk),
+    .srst_n       (srst_n),
+    .rst_n        (rst_n),
+    .disp_valid   (disp_valid),
+    .disp_ready   (disp_ready),
+    .buffer_empty (buffer_empty),
+    .ld_valid     (ld_valid),
+    .clock_en     (clock_en),
+    .ret_valid    (ret_valid),
+    .sd_valid     (sd_valid),
+    .lw_done      (lw_done),
+    .quiet        (quiet),
+    .gate_enable  (gate_enable)
+  );
+
+  assign quiet = queue_quiet && issue_quiet == 4'b1111 && store_quiet && load_quiet
+              && cmp_done == '0 && cmp_fault == '0 && cmp_load == '0;
+
+  domain_gate u_dispatch_gate (
+    .clk         (sclk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (dispatch_clk)
+  );
+
+  domain_gate u_queue_gate (
+    .clk         (sclk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  for (genvar s = 0; s < 4; s++) begin : g_issue_gate
+    domain_gate u_issue_gate (
+      .clk         (sclk),
+      .enable      (gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (issue_clk[s])
+    );
+  end
+
+  domain_gate u_completion_gate (
+    .clk         (sclk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (completion_clk)
+  );
+
+  domain_gate u_store_gate (
+    .clk         (sclk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  domain_gate u_load_gate (
+    .clk         (sclk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
   cu_dispatch u_dispatch (
     .sclk         (sclk),
+    .gated_clk    (dispatch_clk),
     .srst_n       (srst_n),
     .rst_n        (rst_n),
     .disp_valid   (disp_valid),
@@ -109,6 +189,7 @@ module tattler_cu (
 
   cu_opqueue u_opqueue (
     .sclk       (sclk),
+    .gated_clk  (queue_clk),
     .rst_n      (rst_n),
     .join_valid (join_valid),
     .join_wave  (join_wave),
@@ -117,13 +198,14 @@ module tattler_cu (
     .queue_full (queue_full),
     .issue      (issue),
     .head_valid (head_valid),
-    .head_op    (head_op)
+    .head_op    (head_op),
+    .quiet      (queue_quiet)
   );
 
   // Issue arbiters
   for (genvar s = 0; s < 4; s++) begin : g_issue
     cu_issue u_issue (
-      .sclk         (sclk),
+      .sclk         (issue_clk[s]),
       .rst_n        (rst_n),
       .head_valid   (head_valid[4 * s +: 4]),
       .head_op      (head_op[4 * s +: 4]),
@@ -140,12 +222,13 @@ module tattler_cu (
       .lw_done      (lw_done[s]),
       .lw_done_wave (lw_done_wave[s]),
       .lw_done_vgpr (lw_done_vgpr[s]),
-      .resident     (resident[4 * s +: 4])
+      .resident     (resident[4 * s +: 4]),
+      .quiet        (issue_quiet[s])
     );
   end
 
   cu_completion u_completion (
-    .sclk         (sclk),
+    .sclk         (completion_clk),
     .rst_n        (rst_n),
     .ret_valid    (ret_valid),
     .ret_wave     (ret_wave),
@@ -161,7 +244,7 @@ module tattler_cu (
   );
 
   cu_store_path u_store (
-    .sclk        (sclk),
+    .sclk        (store_clk),
     .srst_n      (srst_n),
     .rst_n       (rst_n),
     .take        (take),
@@ -181,11 +264,13 @@ module tattler_cu (
     .st_vgpr     (st_vgpr),
     .st_addr     (st_addr),
     .st_data     (st_data),
-    .st_ready    (st_ready)
+    .st_ready    (st_ready),
+    .quiet       (store_quiet)
   );
 
   cu_load_return u_load (
     .sclk        (sclk),
+    .gated_clk   (load_clk),
     .srst_n      (srst_n),
     .rst_n       (rst_n),
     .ld_valid    (ld_valid),
@@ -202,7 +287,8 @@ module tattler_cu (
     .lw_row      (lw_row),
     .lw_data     (lw_data),
     .load_busy   (load_busy),
-    .stage_empty (stage_empty)
+    .stage_empty (stage_empty),
+    .quiet       (load_quiet)
   );
 
   cu_clock_control u_clock_control (
