@@ -631,3 +631,113 @@ found, and the plan was changed for each.
        registers. Clock gating comes from the registers' whole load
        condition, which synchronous reset opens.
      - The slot check against release 1.3; R23's trials
+
+Idle clock domains and flow correlation (release 1.5)
+-----------------------------------------------------
+
+Release 1.5 gates the top's clock where its branches leave the trunk and
+brings the flow's timing in line with sign-off's, with function, slot,
+macros, spare plan, limits and bench unchanged. The plan was read twice
+against the requirements, the top's RTL and patches, the locked bench, the
+constraints, the clock scripts and the release 1.4 records. Six serious
+faults and a set of minor points were found, and the plan was changed for
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The locked partition clock checks bind ``clock_gate_check`` to every
+       ``ICGx2_ASAP7_75t_R`` and fail at time zero on an instance path
+       without ``u_simd``, and bind ``bank_wake_check`` to every
+       ``fakeram7_128x64``, which holds the first access to the seventh
+       edge after its clock restarts. A domain gate on ``ICGx2``, or an op
+       buffer on a gated branch (written at the second edge after a
+       dispatch into an idle CU), would fail the extra bench at all three
+       tops.
+     - serious
+     - The domain gates have their own wrapper (``domain_gate``) on
+       ``ICGx4_ASAP7_75t_R``. The op buffer and staging SRAMs stay on
+       ``sclk``, and the SRAM tap step takes only buffers with no clock
+       gate above them.
+     - The extra bench in sign-off's ``coverage`` and ``mutants`` at the
+       three tops (R25)
+   * - D2
+     - The store path's output queue and the load path's credit counters
+       are cleared by ``srst_n`` itself at the first reset edge, and the
+       bench checks both from the second edge. A gate opened only through
+       its enable register passes no first edge when that register or the
+       gate's latch starts at 0, which sign-off's random starts make likely.
+     - serious
+     - The gates' enable pins take ``enable_q || !srst_n``, so the first
+       reset edge reaches every gated register from any state, and the
+       enable register itself is set by ``srst_n`` and by the staged reset.
+     - The locked bench's reset runs on the netlists of the three tops
+       (gate-level runs in sign-off), and the domain proof, which starts
+       from any state
+   * - D3
+     - One gate at the clock port would need ungated lines of about 12
+       levels to both port bands beside the gated trunk, and paths between
+       the groups would share only the root buffer, with OCV on the whole
+       insertion (about 37 ps of setup at SS, 15 to 20 ps of hold at FF).
+     - serious
+     - One gate for each branch (dispatch counters, op queue, each issue
+       arbiter, completion, store path, load path), all from one enable
+       register, placed where the branch leaves the shared trunk. The
+       unshared delay below each gate counts in the hold budget of the
+       crossing paths.
+     - The tree report of the gates' places and the crossing paths in the
+       class tables of each top (R25)
+   * - D4
+     - The domain gates are open in every workload cycle and add cells,
+       and trial J moved full load by 0.69 mW with the top's tree going
+       from 958 to 1,162 buffers, more than the 0.63 and 0.36 mW between
+       release 1.4 and the full-load targets.
+     - serious
+     - The partitions' insertion delay is lowered as a full-load step,
+       release 1.4's full-load rows stay open unless a step meets them,
+       and the keep rule rests on a scatter measured on the new tree once
+       the cause of the tree's swing is known.
+     - The tree-swing finding and the partition latency trial (R25); the
+       scatter table on the new tree (open)
+   * - D5
+     - About 7,000 registers lie within 30 ps of the mean arrival, so the
+       reference register of the port budgets moves with hundredths of a
+       picosecond, and the repair's buffers and the router's moves come
+       after the pick. At 16 ps the grade's top keeps 2.3 ps over its
+       guard, and the ECO level cannot add a buffer.
+     - serious
+     - After detailed routing the flow reads the SDC again on the extracted
+       wires, repairs hold, extracts again and repeats the repair if the
+       pick moved. Both tops keep asking 20 ps until a run shows sign-off's
+       port hold within 2 ps of the flow's.
+     - The correlation table of each level (R25)
+   * - D6
+     - The post-tree class tables come from the flow's SDC with
+       ``scan_en`` free, which reads -20.6 ps on ``cu_simd_900`` where
+       sign-off reads +33.0 ps, so a rule of no class below 0 ps would stop
+       every grade step or pass on noise.
+     - serious
+     - The post-tree and final class tables are also written with the
+       sign-off SDC of each mode, and steps are judged on those.
+     - The class tables of each trial and level (R25)
+   * - D7
+     - Minor points. The enable must take the raw port handshakes and the
+       credit return after reset, so its register is a port register. The
+       proof must also run on the patched copies of the ECO'd top and the
+       grade. The ``ld_data`` port and hold buffers switch with the bench's
+       pins in both windows, which no gate removes. ECO 1 lives in
+       ``u_clock_control``, which needs a spare flop on the always-on
+       clock.
+     - minor
+     - The enable takes ``disp_valid && disp_ready`` and ``ld_valid`` raw,
+       and the load path reports its credit count in its quiet term. The
+       proof runs on all three RTLs. The port buffers are not an attempt.
+       The top's spare flops stay on ``sclk``.
+     - The domain proof (R25); the spare check of each top
