@@ -37,8 +37,6 @@ module cu_domain_enable (
              || !quiet;
   end
 
-  // Force the gates open while srst_n is low, so that the registers that
-  // srst_n clears see its first edge from any state
-  assign gate_enable = enable_q || !srst_n;
+  assign gate_enable = enable_q;
 
 endmodule

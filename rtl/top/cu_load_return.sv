@@ -149,8 +149,9 @@ module cu_load_return (
   assign lw_row = drain_row;
   assign lw_data = ram_rdata[64 * drain_row +: 64];
 
-  // Return 64 credits after reset, then one per entry read
-  always_ff @(posedge gated_clk) begin
+  // Return 64 credits after reset, then one per entry read. The counters
+  // stay on sclk, since srst_n clears them at its first edge.
+  always_ff @(posedge sclk) begin
     if (!srst_n || !rst_n) begin
       credit_due <= 7'd64;
       credit_q <= 1'b0;

@@ -2,6 +2,7 @@
 
 module cu_store_path (
   input  logic             sclk,
+  input  logic             gated_clk,
   input  logic             srst_n,
   input  logic             rst_n,
   input  logic [3:0]       take,
@@ -54,7 +55,7 @@ module cu_store_path (
   logic                   head_load;
 
   // Track gather buffers
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
         busy[s] <= 1'b0;
@@ -76,7 +77,7 @@ module cu_store_path (
   assign gather_free = ~busy;
 
   // Capture request fields at issue
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 4; s++) begin
       if (take[s]) begin
         is_load[s] <= take_load[s];
@@ -88,7 +89,7 @@ module cu_store_path (
   end
 
   // Gather store rows
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     for (int s = 0; s < 4; s++) begin
       for (int r = 0; r < 8; r++) begin
         if (sd_valid[s] && sd_row[s] == 3'(r)) begin
@@ -110,7 +111,7 @@ module cu_store_path (
     end
   end
 
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       last <= 2'd3;
     end else begin
@@ -136,7 +137,8 @@ module cu_store_path (
     end
   end
 
-  // Shift the output queue
+  // Shift the output queue. Its registers stay on sclk, since srst_n
+  // clears them at its first edge, before the domain enable has opened.
   assign pop = out_valid[0] && st_ready;
   assign clear = !srst_n || !rst_n;
   assign head_load = clear || (out_valid[0] ? pop : move_go);
@@ -166,7 +168,7 @@ module cu_store_path (
     end
   end
 
-  always_ff @(posedge sclk) begin
+  always_ff @(posedge gated_clk) begin
     if (move_go && out_valid[0] && !pop) begin
       tail <= move_request;
     end

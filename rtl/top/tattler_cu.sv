@@ -101,7 +101,8 @@ module tattler_cu (
   end
 
   // Gate each branch of the tree that leaves the always-on trunk. The
-  // partitions, the SRAMs and the input buffers stay on sclk.
+  // partitions, the SRAMs, the input buffers and the registers that srst_n
+  // clears itself stay on sclk.
   cu_domain_enable u_domain_enable (
     .sclk         (sclk),
     .srst_n       (srst_n),
@@ -244,7 +245,8 @@ module tattler_cu (
   );
 
   cu_store_path u_store (
-    .sclk        (store_clk),
+    .sclk        (sclk),
+    .gated_clk   (store_clk),
     .srst_n      (srst_n),
     .rst_n       (rst_n),
     .take        (take),
