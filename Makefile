@@ -80,7 +80,8 @@ $(1)_PLACE_FILES ?= flow/$(1)/config.mk flow/common/scan_stitch.tcl flow/common/
 	flow/common/spares.tcl flow/common/spares_and_chains.tcl flow/common/spare_gates.tcl \
 	flow/common/pin_places.tcl $(wildcard flow/$(1)/clock_entry.tcl flow/$(1)/scan_stitch.tcl flow/$(1)/spares.tcl \
 	flow/$(1)/spare_mix.tcl flow/$(1)/pin_places.tcl)
-$(1)_CTS_FILES ?= flow/$(1)/config.mk tools/tools.mk flow/common/post_cts.tcl $(wildcard flow/$(1)/pre_cts.tcl) $($(1)_SDC)
+$(1)_CTS_FILES ?= flow/$(1)/config.mk tools/tools.mk flow/common/post_cts.tcl flow/common/clock_gate_sizes.tcl \
+	$(wildcard flow/$(1)/pre_cts.tcl) $($(1)_SDC)
 $(1)_ROUTE_FILES ?= flow/$(1)/config.mk $(wildcard flow/$(1)/*route*.tcl) tools/routed_hold.tcl tools/routed_hold.mk
 $(1)_FINAL_FILES ?= flow/$(1)/config.mk flow/common/final_report.tcl flow/common/gds_pins.py flow/common/picture.tcl
 $(1)_VIEW_FILES ?= flow/common/views.tcl tools/tools.mk $($(1)_SDC) $(PLATFORM_DIR)/MANIFEST

@@ -70,6 +70,10 @@ export TNS_END_PERCENT = 100
 export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L $(CTS_SKEW_ARGS)
 export MACRO_CLOCK_ADVANCE = 85
 export PRE_CTS_TCL = $(FLOW_DIR)/cu_simd/pre_cts.tcl
+# The entry gate and the storage gates from synthesis on LVT masters strong
+# enough to drive their branches, which takes a buffer level out of every
+# gated path (29 to 33 ps of insertion delay, 207 tree buffers, run R25)
+export CLOCK_GATE_SIZES = ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx5_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
 # Hold is repaired to 15 ps on estimated wires here and after global

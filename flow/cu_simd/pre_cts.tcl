@@ -17,3 +17,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_clock_latency -$::env(MACRO_CLOCK_ADVANCE) $::macro_clock_pins
 puts "clock tree: [llength $::macro_clock_pins] macro clock pins asked $::env(MACRO_CLOCK_ADVANCE) ps early"
+
+source [file join [file dirname [info script]] .. common clock_gate_sizes.tcl]

@@ -19,6 +19,8 @@ puts "clock: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 # platform's 51 ohm/um
 set_wire_rc -clock -layer M5
 
+source [file join [file dirname [info script]] .. common clock_gate_sizes.tcl]
+
 # Ask for the registers behind the functional input ports ahead of the
 # mean arrival. Their data comes at the mean arrival with a hold budget of
 # 0, so a late leaf there costs hold buffers on every bit of the bus. The

@@ -80,11 +80,17 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/tattler_cu/port_buffers.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree on BUFx12f in LVT: the SRAMs are hung on an early branch and
-# the SDC is read again once the tree is built. The skew bound keeps the
-# port registers near the mean arrival, where sign-off counts the port
-# budgets from.
+# the SDC is read again once the tree is built. The skew bound is 0: a bound
+# under the 60 ps that the tree builder keeps back for itself put it into a
+# fully balanced mode, in which ordinary placement changes moved the
+# partitions' branch and the whole tree with it (957 to 1,161 buffers for
+# placements 14 um apart, run R25). The port registers stay near the mean
+# arrival by PORT_CLOCK_ADVANCE and sign-off's window.
 export PRE_CTS_TCL = $(FLOW_DIR)/tattler_cu/clock_prepare.tcl
-export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 $(CTS_SKEW_ARGS)
+# The storage gates from synthesis on a master strong enough to drive their
+# eight registers, which takes the buffer behind each gate out of the tree
+export CLOCK_GATE_SIZES = ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_L
+export CTS_ARGS = -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 0 $(CTS_SKEW_ARGS)
 # The port input registers are asked 40 ps ahead of the mean arrival. Their
 # data comes at the mean with a hold budget of 0, and at 20 ps the hold
 # repair put about 1,400 buffers on the ld_data bits, which the bench
@@ -96,8 +102,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/tattler_cu/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 # Hold asked again on the extracted wires once routed, where the estimates
-# had read port paths to the scan registers 10 to 17 ps clearer (run R23)
-export ROUTED_HOLD_MARGIN = 16
+# had read port paths to the scan registers 10 to 17 ps clearer (run R23).
+# The step reads the SDC again there, so that the port budgets count from
+# the reference register of the routed tree. That register still moves with
+# the repair's own buffers by a picosecond or two, so both tops ask 20 ps
+# until a run shows sign-off's port hold within 2 ps of the flow's.
+export ROUTED_HOLD_MARGIN = 20
 
 # Final report: the power-only layers need a resistance for the drop
 # analysis, and each corner reads the extracted parasitics

@@ -24,6 +24,7 @@ tattler_cu_SYNTH_SCRIPT = tools/tattler_cu_synth.tcl
 tattler_cu_EARLY = $(REAL_BUILD)/tattler_cu/synth/tattler_cu.v
 
 tattler_cu_CTS_FILES = flow/tattler_cu/config.mk flow/tattler_cu/clock_prepare.tcl flow/tattler_cu/sram_clock.tcl \
+	flow/common/clock_gate_sizes.tcl \
 	flow/tattler_cu/post_cts.tcl flow/tattler_cu/hold_classes.tcl flow/common/post_cts.tcl $(tattler_cu_SDC)
 
 tattler_cu_ROUTE_FILES = flow/tattler_cu/config.mk $(wildcard tools/tattler_cu_*) tools/routed_hold.tcl tools/routed_hold.mk

@@ -8,7 +8,3 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../tattler_cu/config.mk
 
 export DESIGN_NICKNAME = tattler_cu_900
 
-# Hold is asked 4 ps further after routing. Sign-off counts the port budgets
-# from a reference register that it picks on the routed tree, and its
-# choice read the dispatch ports 4 ps closer than the flow's did (run R24)
-export ROUTED_HOLD_MARGIN = 20
