@@ -23,6 +23,7 @@
     "files": [
       "rtl/common/sram_64x256.sv",
       "rtl/common/sync2.sv",
+      "rtl/common/domain_gate.sv",
       "rtl/top/*.sv",
       "tb/*.sv"
     ],

@@ -23,6 +23,7 @@
     "files": [
       "build/grade_900/source/rtl/common/sram_64x256.sv",
       "build/grade_900/source/rtl/common/sync2.sv",
+      "build/grade_900/source/rtl/common/domain_gate.sv",
       "build/grade_900/source/rtl/top/*.sv",
       "build/grade_900/source/tb/*.sv"
     ],
