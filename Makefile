@@ -302,6 +302,7 @@ include flow/cu_simd/level.mk
 -include flow/tattler_cu_900/level.mk
 include flow/common/correlation.mk
 include flow/common/tree_picture.mk
+include formal/domain_gate.mk
 
 synth: cu_simd-synth
 floorplan: cu_simd-floorplan

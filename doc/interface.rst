@@ -517,6 +517,26 @@ the ``refclk`` domain and is registered once more as ``pm_idle``.
 ``pm_idle_count`` increments by one, modulo 2^32, at each ``refclk`` edge at
 which ``pm_idle`` is high.
 
+While the CU is idle, most of the top's clock tree is stopped as well (see
+*Tattler-CU specification*, "Clock gating and idle"). It restarts in the
+cycle after a dispatch handshake, after ``ld_valid``, or at a reset, in time
+for the registers behind the ports, so the ports behave exactly as with a
+free-running clock. A chip's power manager needs no action for it. The
+clock pin and the ports that the bench drives in idle (``ld_data`` and its
+input register) still load ``sclk`` and switch.
+
+The proof that the domain gates change nothing at the ports rests on two
+rules, which the CU and its integration keep:
+
+- ``srst_n`` is low in the first ``sclk`` cycle after power-up. The proof
+  judges every edge from the second on. At the first, the staged reset and
+  the enable register still hold their power-up values, and the gates open
+  one edge after ``srst_n``, so the registers that the staged reset clears
+  see its second edge. Every later entry into reset is judged.
+- A partition's ``ret_*``, ``sd_*`` and ``lw_done*`` outputs change only at
+  an edge of its own gated clock, which passes two cycles after its
+  ``clock_en`` or its reset was high (see "Partition ports").
+
 Resets
 ------
 
@@ -560,6 +580,11 @@ Partition ports
 
 Every port of ``cu_simd`` is registered on the partition's side. ``LANES`` is 2,
 so a row holds two work-items (``2r`` in bits 31:0 and ``2r+1`` in bits 63:32).
+
+The outputs come from registers on the partition's gated clock. Its entry
+gate passes an edge when ``clock_en`` was high, or ``srst_n`` low, two cycles
+before it, so an output never changes at any other edge. The top's domain
+enable relies on this rule.
 
 .. list-table::
    :header-rows: 1

@@ -370,6 +370,46 @@ register, the gather buffers and the output queue entries. With no wave
 resident, only the top's control registers and its part of the clock tree
 toggle.
 
+From release 1.5 the top's own clock tree is split into an always-on group
+and a gated group, so that most of the tree also stops while the CU is
+idle. The always-on group holds the reset stage, the input buffer with
+``disp_ready``, ``u_clock_control``, the domain enable, the ``ld_*`` input
+register, the store path's output queue and the credit counters (which
+``srst_n`` clears at its first edge), the four top SRAMs, the spare flops
+and the partitions' clock pins, which keep their own entry gates. Every
+other register of the top is in the gated group, behind one of nine domain
+gates (``domain_gate`` on ``ICGx4``): the dispatch counters and
+configuration, the op queue, each SIMD's issue arbiter, the completion
+masks, the store path's gather buffers and the load path behind its input
+register. The gates sit where their branches leave the trunk that the
+always-on group also uses, and all take the one enable register in
+``u_domain_enable``. The test enable of each gate is ``scan_en``, so every
+register shifts in test mode.
+
+The enable register is set at an edge when, in the cycle before it, any of
+these holds:
+
+- ``srst_n`` or the staged reset is low,
+- a dispatch handshake completes, or the input buffer holds an op,
+- ``ld_valid`` is high,
+- a SIMD's ``clock_en`` is high, now or one cycle earlier,
+- a partition drives a retirement, a store row or a load write-back,
+- a gated unit is not quiet: the op queue has a staged op, a refill or a
+  late issue count, an issue arbiter has a candidate or an eligible head
+  op, the store path has a full gather buffer or a request, the load path
+  has a row, a staging entry, a drain or credits to return, or a completion
+  mask is set.
+
+With none of these, no register of the gated group would take a new value
+at the next edge, so closing the gate changes nothing that the ports can
+see. The domain proof (``make domain-gate-proof``) shows this from any
+power-up state on the base RTL and on the patched sources of the ECO'd top
+and the 900 MHz grade, under the interface rules that it assumes (*Tattler-CU
+interface*, "Idle status"). The raw handshakes open the gate one cycle
+before the registers behind the input buffer and the ``ld_*`` register
+react, so no port sees an extra cycle, and the wake figures above are
+unchanged.
+
 The CU is idle when every SIMD's clock is off and the input buffer, the
 queues, the staging FIFO and the store path are empty. The idle flag crosses
 to ``refclk`` through the synchronizer wrapper, and the ``refclk`` domain
@@ -535,6 +575,20 @@ ahead of the partition's insertion delay.
 
 Each clock gate, at the partitions' entries and on the top's storage, takes
 ``scan_en`` as its test enable, so gated registers shift in shift mode.
+
+The RTL and synthesis leave the gates small and in RVT (``ICGx2`` at the
+partition's entry, ``ICGx1`` on storage), and timing repair never resizes
+a clock gate. Before the tree is built, the layout flow therefore swaps the
+entry gate for ``ICGx5`` and every storage gate for ``ICGx3``, both in
+LVT, so that each gate drives its branch or its 8 registers without a
+buffer behind it. This takes about 30 ps out of the partition's insertion
+delay and 200 buffers out of each partition's tree. The top's domain gates
+keep their ``ICGx4``.
+
+The top's tree is built with a skew bound of 0. The tree builder keeps
+about 60 ps back for what legalizing and routing may add, and a smaller
+bound than that turned it to a fully balanced tree, which moved with
+ordinary placement changes by up to 200 buffers.
 
 The SRAM clock pins are driven from a branch about 40 ps ahead of the
 registers that feed them. This is a deliberate skew. At the fast corner the

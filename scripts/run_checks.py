@@ -9,6 +9,8 @@ import time
 STEPS = {
     "unit-tests": "make platform && python3 -m pytest -q model tests",
     "load-wait-proof": "make load-wait-proof",
+    "domain-gate-proof": "make domain-gate-proof",
+    "domain-gate-proof-bad": "make domain-gate-proof-bad",
     "signoff-cu_simd": "signoff run signoff/cu_simd.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-cu_simd",
     "signoff-tattler_cu": "signoff run signoff/tattler_cu.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-tattler_cu",
     "signoff-tattler_cu_eco1": "make tattler_cu_eco1-source && signoff run signoff/tattler_cu_eco1.toml --only lock,design,bench,coverage,mutants -j {cores} --out build/ci/signoff-tattler_cu_eco1",
