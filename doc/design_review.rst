@@ -675,9 +675,11 @@ each.
        its enable register passes no first edge when that register or the
        gate's latch starts at 0, which sign-off's random starts make likely.
      - serious
-     - The gates' enable pins take ``enable_q || !srst_n``, so the first
-       reset edge reaches every gated register from any state, and the
-       enable register itself is set by ``srst_n`` and by the staged reset.
+     - The registers that ``srst_n`` clears itself stay on ``sclk``. The
+       enable register is set by ``srst_n`` and by the staged reset, so the
+       gated registers, which the staged reset clears, see its edges. The
+       gates' enables were first forced from ``srst_n`` directly, which put
+       the port's budget on enables clocked 300 ps early (R25).
      - The locked bench's reset runs on the netlists of the three tops
        (gate-level runs in sign-off), and the domain proof, which starts
        from any state
