@@ -9,10 +9,10 @@ interface*. These notes give what you need to connect, constrain and check
 the block in the chip.
 
 Figures name the run that produced them, and the run records describe each
-run. Layout figures come from run R24, the release run of release 1.4,
-which laid every level out again in the slot of release 1.3 with lower
-standard-cell power. Figures that rest on the typical-only SRAM views are
-marked as estimates.
+run. Layout figures come from run R25, the project build of release 1.5,
+which laid every level out again in the slot of release 1.3 with domain
+gates on the top's clock tree and stronger clock gates. Figures that rest on
+the typical-only SRAM views are marked as estimates.
 
 Pins
 ----
@@ -154,33 +154,39 @@ mean at any of the three corners.
      - Slew at TT
      - Run
    * - ``tattler_cu``, ``sclk``
-     - 359.4 ps
-     - 268.1 ps
-     - 217.1 ps
-     - 51.4 ps
-     - 41.3 ps
-     - 28.8 ps
-     - R24
+     - 353.6 ps
+     - 266.1 ps
+     - 217.3 ps
+     - 59.2 ps
+     - 40.9 ps
+     - 27.9 ps
+     - R25
    * - ``tattler_cu``, ``refclk``
-     - 52.2 ps
-     - 36.6 ps
-     - 28.5 ps
+     - 69.8 ps
+     - 49.5 ps
+     - 38.6 ps
      -
      -
      -
-     - R24
+     - R25
    * - ``cu_simd``, ``sclk`` from its own clock pin
-     - 297.4 ps
-     - 212.1 ps
-     - 164.8 ps
-     - 14.8 ps
-     - 6.3 ps
-     - 20.5 ps
-     - R24
+     - 264.6 ps
+     - 188.3 ps
+     - 146.9 ps
+     - 10.6 ps
+     - 4.4 ps
+     - 31.0 ps
+     - R25
 
 Each partition's registers are clocked through the top's tree and then their
-own. Flat timing across both levels meets setup by 55.1 ps and hold by
-14.5 ps (own check, R24).
+own. Flat timing across both levels meets setup by 67.7 ps and hold by
+15.2 ps (own check, R25).
+
+Most of the top's registers are clocked through one of nine domain gates,
+which stop their branches of the tree while the CU is idle (*Tattler-CU
+specification*, "Clock gating and idle"). The gates are placed where the
+branches leave the trunk, and the arrivals above count the registers behind
+them like any other.
 
 Port budgets
 ------------
@@ -709,23 +715,23 @@ partition adds to the drop in the top in front of it.
      - Run
    * - ``cu_simd``, from its M6 supply pins
      - 1.5%
-     - 0.47%
-     - 0.47%
-     - R24
+     - 0.70%
+     - 0.73%
+     - R25
    * - ``tattler_cu``, from its M9 pins to its cells and the partitions' pins
      - 1.0%
-     - 0.41%
-     - 0.54%
-     - R24
+     - 0.40%
+     - 0.53%
+     - R25
    * - Both levels
      - 2.5%
-     - 0.88%
-     - 1.01%
-     - own check, R24
+     - 1.10%
+     - 1.27%
+     - own check, R25
    * - Left of the 2.5%
      -
-     - 1.62%
-     - 1.49%
+     - 1.40%
+     - 1.23%
      -
 
 All drops are estimates. The sum of both levels is taken before rounding,
@@ -761,20 +767,31 @@ partition is stopped at its clock entry while ``sclk`` runs and
      - 900 MHz grade
      - Run
    * - Full load
-     - 35.72 mW (release 1.3: 39.57 mW)
-     - 41.16 mW (release 1.3: 44.59 mW)
-     - own check, R24
+     - 33.94 mW (release 1.4: 35.72 mW)
+     - 39.55 mW (release 1.4: 41.16 mW)
+     - own check, R25
    * - Idle
-     - 4.37 mW (release 1.3: 5.01 mW)
-     - 5.82 mW (release 1.3: 6.04 mW)
-     - own check, R24
+     - 1.98 mW (release 1.4: 4.37 mW)
+     - 2.37 mW (release 1.4: 5.82 mW)
+     - own check, R25
    * - Idle share of full load
-     - 12.2%
-     - 14.1%
-     - own check, R24
+     - 5.8%
+     - 6.0%
+     - own check, R25
 
-Most of the idle power is the top's clock tree above its storage gates,
-which runs whenever ``sclk`` runs.
+Three rebuilds with a trivial placement change read 34.85 to 35.12 mW and
+2.04 to 2.34 mW at 800 MHz, and 39.03 to 39.54 mW and 2.27 to 2.42 mW at
+900 MHz (R25), so allow about 1.2 mW of full-load uncertainty in a power
+plan.
+
+In idle, the top's domain gates stop most of its clock tree. What still
+runs is the always-on trunk to the input buffer, the ``ld_*`` input
+register, the clock control, the store path's output queue and the four
+top SRAMs, and the ``ld_data`` input path, which toggles with the pins. The
+gates open by themselves in the cycle after a dispatch handshake, after
+``ld_valid`` or at a reset, so your power manager needs no signal for them
+and sees no extra latency. ``pm_idle`` keeps its meaning: the CU is idle
+and may have its ``sclk`` stopped at the chip level as before.
 
 SRAM-based estimates
 --------------------
@@ -784,9 +801,8 @@ derate on the macros' arcs. These figures rest on it and are estimates:
 
 - every timing path into and out of an SRAM, and the read cycle of the
   register files in particular,
-- the power of the macros, and with it the workload power of 122.0 mW at the
-  typical corner (R24), of which 117.9 mW is in the partitions and
-  SRAMs,
+- the power of the macros, and with it the workload power of 120.3 mW at
+  the typical corner (R25),
 - every IR drop above.
 
 Hand-off views
@@ -861,22 +877,22 @@ of 2 cycles of ECO 1, which the 900 MHz grade takes in as RTL.
      - 250 ps
      - 222 ps, a fifth of the period
    * - Mean ``sclk`` arrival at the top's registers, SS
-     - 359.4 ps
-     - 365.2 ps
+     - 353.6 ps
+     - 365.1 ps
    * - Port registers' spread about the mean, SS
-     - 41.3 ps of 62.5 allowed
-     - 38.6 ps of 55.5 allowed
+     - 40.9 ps of 62.5 allowed
+     - 50.1 ps of 55.5 allowed
    * - Power of a 128x64 and a 64x256 in the IR analysis (estimate)
      - 2.29 and 4.5 mW
      - 2.58 and 5.07 mW
    * - Static IR drop VDD / VSS, partition and top (estimate)
-     - 0.47 / 0.47% and 0.41 / 0.54%
-     - 0.67 / 0.60% and 0.46 / 0.61%
+     - 0.70 / 0.73% and 0.40 / 0.53%
+     - 0.50 / 0.55% and 0.46 / 0.60%
    * - Workload power of the CU (estimate)
-     - 122.0 mW
-     - 137.7 mW
+     - 120.3 mW
+     - 136.3 mW
 
-The grade's figures come from R24, the release run of release 1.4. Its
+The grade's figures come from R25, the project build of release 1.5. Its
 views are written by ``make views`` under ``build/views/cu_simd_900`` and
 ``build/views/tattler_cu_900``.
 
@@ -970,6 +986,20 @@ op or a load row.
      - 24 cycles
      - in the RTL copy of the 900 MHz grade, from the ECO 1 patches
      - R22
+   * - 1.5
+     - the release commit of R25
+     - ``tattler_cu`` and ``tattler_cu_eco1``
+     - 4 and 2 cycles
+     - 26 and 24 cycles
+     - four spare gates rewired in metal on the new top (22 nets)
+     - R25
+   * - 1.5
+     - the release commit of R25
+     - ``tattler_cu_900``
+     - 2 cycles
+     - 24 cycles
+     - in the RTL copy of the 900 MHz grade, from the ECO 1 patches
+     - R25
 
 You build a release from its own commit in a clean checkout with ``make
 signoff``, which writes each level's layout under ``build/LEVEL/final``,

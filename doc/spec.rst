@@ -1158,7 +1158,9 @@ Power
 -----
 
 Release 1.4 lowers the standard-cell power of both grades with the
-function, slot, limits and bench unchanged. The GPU places 96 compute units
+function, slot, limits and bench unchanged, and release 1.5 meets its
+targets with domain gates on the top's tree and stronger clock gates (see
+"Idle clock domains in release 1.5"). The GPU places 96 compute units
 and most of them sit idle in light loads, so idle power counts about as much
 as full load.
 
@@ -1496,7 +1498,75 @@ between layouts that differ only in the partition's hold buffers (958 to
 1,162 buffers in R23), which is more than the gains left to take at the
 top. A shallower top tree needs the partitions' latency taken out of the
 top's balance, which moves every interface path between the levels by that
-latency; release 1.4 does not make that change.
+latency; release 1.4 does not make that change. Release 1.5 found the
+cause of the swing in the tree step's skew bound, and stops the tree above
+the storage gates with domain gates instead.
+
+Idle clock domains in release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 takes two steps, each from a cause that R23's breakdown and
+the tree reports gave. Run R25 records both, with the trials, the scatter
+and the timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cause
+     - Effect when laid out (800 MHz CU)
+   * - Domain gates where the top's branches leave the trunk (see "Clock
+       gating and idle")
+     - Leaf gates could not stop the top's tree above them, 2.6 mW in idle
+     - Idle 4.37 to 2.33 mW, full load 35.72 to 36.84 mW with release
+       1.4's partitions (trial L)
+   * - Clock gates on LVT masters that drive their branches, and the top's
+       tree built with a skew bound of 0
+     - Each gate had a buffer behind it, and the partitions' registers
+       followed the SRAM branch by the whole 85 ps advance. A bound under
+       the builder's own reserve made the top's tree follow the partitions'
+       branch, which moved with placement
+     - Full load 36.84 to 33.96 mW, partition latency 298 to 265 ps at SS,
+       tree buffers 275 to 68 in each partition and 1,144 to 223 at the
+       top (trial M)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own idle-power check)
+     - Release 1.4 (R24)
+     - Release 1.5 (R25)
+     - Scatter of three rebuilds
+     - Target
+   * - Full-load standard-cell power of the CU, 800 MHz
+     - 35.72 mW
+     - 33.94 mW
+     - 34.85 to 35.12 mW
+     - at most 35.6 mW, met
+   * - Idle standard-cell power of the CU, 800 MHz
+     - 4.37 mW (12.2%)
+     - 1.98 mW (5.8%)
+     - 2.04 to 2.34 mW
+     - at most 4.01 mW, met
+   * - Full-load standard-cell power of the CU, 900 MHz
+     - 41.16 mW
+     - 39.55 mW
+     - 39.03 to 39.54 mW
+     - at most 40.1 mW, met
+   * - Idle standard-cell power of the CU, 900 MHz
+     - 5.82 mW (14.1%)
+     - 2.37 mW (6.0%)
+     - 2.27 to 2.42 mW
+     - at most 4.83 mW and 13.6%, met
+
+The rebuilds raise the placement density of both levels by 0.001, 0.002 and
+0.003 at ``NUM_CORES=4``. The release's own layouts read 0.9 mW below the
+rebuilds at full load at 800 MHz, where their partitions' trees came out
+smaller (68 buffers against 78 to 111), so a figure of one layout carries
+about 1.2 mW of full-load uncertainty at 800 MHz and 0.5 mW at 900 MHz.
+What remains in idle is the always-on trunk (77 buffers and 162 storage
+gates at 800 MHz), the ``ld_data`` input register path and its hold
+buffers, which the bench drives in both windows, and leakage.
 
 One-lane variant
 ----------------

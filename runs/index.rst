@@ -261,6 +261,16 @@ estimates.
      - 0
      - as the project build
      - `R24 release 1.4 <r24_release_1_4.rst>`_
+   * - R25
+     - all five, idle clock domains and clock gate sizes
+     - sign-off of the project build, SIGNOFF PASS; trials L and M, scatter
+     - +67.7, +173.2, +173.1, +32.4, +122.1 (SS)
+     - 0
+     - +14.8, +18.2, +18.3, +15.2, +18.4 (FF)
+     - 0
+     - 0
+     - as R24 (frozen outlines)
+     - `R25 idle clock domains <r25_idle_clock_domains.rst>`_
 
 RTL freeze
 ----------
@@ -284,3 +294,11 @@ RTL is unchanged. Release 1.2.1 changes no RTL. The 900 MHz grade builds
 from a copy with both ECO 1 patches and no patch of its own (R20), and
 release 1.3 changes no RTL (R22). The power recovery of R23 changes no RTL:
 the partition's new clock gates come from synthesis. Release 1.4 changes no RTL (R24).
+Release 1.5 changes the top's RTL, for the reason in run R23's idle
+breakdown (2.6 mW of the top's tree above its storage gates, which leaf
+gates cannot stop): nine domain gates with their enable register
+(``rtl/top/cu_domain_enable.sv``, ``rtl/common/domain_gate.sv``), a quiet
+output of the op queue, the issue arbiters, the store path and the load
+path, and a second clock for the units that keep registers on the always-on
+group (R25). The partition's RTL, the patches in ``eco/`` and the bench are
+unchanged, and the ECO 1 patches apply as before.

@@ -12,73 +12,82 @@ with spare cells in both levels for fixes in metal alone. A 900 MHz grade
 
 ![Routed top level: four partitions beside the spine, op buffer at the north end, load staging at the south end](doc/img/tattler_cu_routed.png)
 
-The picture shows the routed top of run R24 with its supply straps hidden and
+The picture shows the routed top of run R25 with its supply straps hidden and
 the partitions drawn as their abstracts. `make tattler_cu-picture` writes it
 from the final layout. `make cu_simd-picture` draws the routed partition
 with each unit's registers and the spare groups in colour
 (`doc/img/cu_simd_routed.png`), and `make tattler_cu-spares-picture` the
 top's spare groups (`doc/img/tattler_cu_spares.png`, R15). The 900 MHz
 grade's routed levels are drawn in `doc/img/cu_simd_900_routed.png` and
-`doc/img/tattler_cu_900_routed.png` (R24).
+`doc/img/tattler_cu_900_routed.png` (R25). `make tree-picture-tattler_cu`
+draws the top's clock tree with the trunk in black and each domain gate's
+branch in its own colour (`doc/img/tattler_cu_tree.png` and
+`doc/img/tattler_cu_900_tree.png`, R25).
 
 ## Status
 
-Both grades are **signed off** and released as release 1.4 (run R24): the
-800 MHz partition `cu_simd`, its top `tattler_cu` and the ECO'd top
-`tattler_cu_eco1` (wake latency 2 cycles, made in metal alone on spares of
-the top), and the 900 MHz grade `cu_simd_900` and `tattler_cu_900` in the
-same slot. The RTL is frozen as of commit `7e7c614`, with one change since
-(the scan ports, commit `436329e`), and the outlines are frozen at 94.176 x
-116.64 um and 276.912 x 244.35 um for both grades.
+Both grades are **signed off** at all five levels in the project build of
+run R25, as release 1.5: the 800 MHz partition `cu_simd`, its top
+`tattler_cu` and the ECO'd top `tattler_cu_eco1` (wake latency 2 cycles,
+made in metal alone on spares of the top), and the 900 MHz grade
+`cu_simd_900` and `tattler_cu_900` in the same slot. The outlines are
+frozen at 94.176 x 116.64 um and 276.912 x 244.35 um for both grades.
+Release 1.4 (run R24, commit `22817ca`) is the last release rebuilt from a
+clean checkout.
 
-Release 1.4 (run R24) lowers the standard-cell power of both grades with
-the function, slot, limits and bench of release 1.3. It keeps five steps of
-run R23: clock gates on the partition's storage from synthesis, the
-partition's spare flops on its gated clock, the top's port input registers
-clocked 40 ps early, SRAM clock taps only from ungated tree buffers, and
-hold repaired once more on the extracted wires after routing. A clean
-checkout of the release commit read SIGNOFF PASS at all five levels, with
-the slot of every level equal to release 1.3's, the ECO'd top made again in
-metal alone on eight spares of the new top, and the own checks passing on
-both 800 MHz tops and on the grade. The CU takes 35.72 mW at full load and
-4.37 mW in idle (12.2%) at 800 MHz, against 39.57 and 5.01 mW in release
-1.3, and 41.16 and 5.82 mW (14.1%) at 900 MHz, against 44.59 and 6.04
-mW. No power target is met, and the idle share at 900 MHz rose above
-release 1.3's. These stand in `signoff/pending` with what limits them.
-Every hold and setup guard holds.
+Release 1.5 stops most of the top's clock tree while the CU is idle and
+lowers both levels' clock trees. Nine domain gates, one where each branch
+of the top's tree leaves the trunk, take one enable register that opens
+on any event that can reach the gated registers (an RTL change, with a
+formal proof of the gating in `make domain-gate-proof`). The layout flow
+puts the clock gates on LVT masters that drive their branches without a
+buffer, which takes about 30 ps out of the partition's insertion delay, and
+builds the top's tree with a skew bound of 0, which removed the cause of
+its swing between layouts. The flow's routed hold step reads the
+constraints again on the extracted wires, so that the port budgets count
+from the routed tree's reference register as in sign-off, and class tables
+with the sign-off constraints of each mode compare the flow's timing with
+sign-off's (`make class-tables-LEVEL`, `make correlation-LEVEL`). The CU
+takes 33.94 mW at full load and 1.98 mW in idle (5.8%) at 800 MHz, against
+35.72 and 4.37 mW in release 1.4, and 39.55 and 2.37 mW (6.0%) at 900 MHz,
+against 41.16 and 5.82 mW. Every power target and every timing guard is
+met.
 
 | Target | Limit | 800 MHz grade | Run | 900 MHz grade | Run |
 |---|---|---|---|---|---|
 | Clock `sclk` in `func` | | 1.25 ns | | 1.110 ns | |
-| Sustained throughput | at least 8000 FMAs per kcycle | 8000 | bench `+test=workload`, R24 | 8000 | R24 |
-| Partition setup and hold, SS and FF, both modes | no negative slack; release 1.4: setup at least +20 ps, hold no lower than release 1.3's (+12.9, +9.7 ps) | +55.1 ps, +15.2 ps | R24 | +33.0 ps, +15.2 ps | R24 |
-| Top setup and hold, SS and FF, both modes | no negative slack; release 1.4: setup at least +20 ps, hold no lower than release 1.3's (+13.6, +13.7 ps) | +59.0 ps, +15.0 ps | R24 | +50.3 ps, +15.4 ps | R24 |
-| Flat timing across the hierarchy | no negative slack | +55.1 ps setup, +14.5 ps hold | own check, R24 | +33.0 ps setup, +13.9 ps hold | own check, R24 |
-| Partition cells (synthesis) | 48,000 setting, 1.5 times allowed | 14,048 | R24 | 14,209 | R24 |
-| Top cells of its own (synthesis) | 28,000 setting, 1.5 times allowed | 21,349 | R24 | 21,086 | R24 |
-| Placed cells of the CU | about 110,000 (early estimate) | 91,592 | R24 | 93,387 | R24 |
-| Partition utilization | 52%, at most 53.0% for the 900 MHz grade | 51.7% at the frozen outline, spares included | own check, R24 | 51.8% at the frozen outline | own check, R24 |
+| Sustained throughput | at least 8000 FMAs per kcycle | 8000 | bench `+test=workload`, R25 | 8000 | R25 |
+| Partition setup and hold, SS and FF, both modes | no negative slack; setup at least +20 ps, hold no lower than release 1.3's (+12.9, +9.7 ps) | +67.7 ps, +14.8 ps | R25 | +32.4 ps, +15.2 ps | R25 |
+| Top setup and hold, SS and FF, both modes | no negative slack; setup at least +20 ps, hold no lower than release 1.3's (+13.6, +13.7 ps) | +173.2 ps, +18.2 ps | R25 | +122.1 ps, +18.4 ps | R25 |
+| Flat timing across the hierarchy | no negative slack | +67.7 ps setup, +15.2 ps hold | own check, R25 | +32.4 ps setup, +15.2 ps hold | own check, R25 |
+| Partition cells (synthesis) | 48,000 setting, 1.5 times allowed | 14,048 | R25 | 14,209 | R25 |
+| Top cells of its own (synthesis) | 28,000 setting, 1.5 times allowed | 21,197 | R25 | 21,618 | R25 |
+| Placed cells of the CU | about 110,000 (early estimate) | 90,626 | R25 | 93,343 | R25 |
+| Partition utilization | 52%, at most 53.0% for the 900 MHz grade | 51.6% at the frozen outline, spares included | own check, R25 | 51.7% at the frozen outline | own check, R25 |
 | Spare cells | about 1% of the partition's cells, 1 to 2% of the top's | 156 in 10 groups, 392 in 21 groups | R18 | the same plan and counts | R20 |
-| Die area | 10,985 um2 partition, 67,664 um2 top | 10,984.7 and 67,663.4 um2 | R24 | the same | R24 |
-| Shapes past the die | none, in DEF, GDS and LEF | none at both levels | own check, R24 | none at both levels | R24 |
-| Slot against release 1.3 | die, ports, pin shapes and pin order unchanged | unchanged at all three levels | `make slot-LEVEL`, R24 | unchanged at both levels | R24 |
-| Top aspect ratio | at most 1.3 | 1.13 | R24 | 1.13 | R24 |
-| Channel between partitions | at most 12 um | 11.04 um | R24 | 11.04 um | R24 |
-| SLVT share | at most 32% a level and over the CU | 3.1% partition, 0.1% top, 2.2% of the CU | own check, R24 | 6.5%, 4.1%, 5.8% | own check, R24 |
-| Full-load standard-cell power of the CU | release 1.4: at most 35.6 mW, 40.1 mW at 900 MHz | 35.72 mW (release 1.3: 39.57 mW, R22), missed | own check, R24 | 41.16 mW (release 1.3: 44.59 mW, R22), missed | own check, R24 |
-| Idle standard-cell power of the CU | release 1.4: at most 4.01 mW, 4.83 mW at 900 MHz | 4.37 mW (release 1.3: 5.01 mW, R22), missed | own check, R24 | 5.82 mW (release 1.3: 6.04 mW, R22), missed | own check, R24 |
-| Idle share of full load | at most 15%; release 1.4: no higher than release 1.3's (12.7%, 13.6%) | 12.2% | own check, R24 | 14.1% | own check, R24 |
-| Static IR drop, partition (estimate) | 1.5% | 0.47% VDD, 0.47% VSS | R24 | 0.67% VDD, 0.60% VSS | R24 |
-| Static IR drop, top (estimate) | 1.0% | 0.41% VDD, 0.54% VSS | R24 | 0.46% VDD, 0.61% VSS | R24 |
-| Static IR drop, sum per rail (estimate) | 2.5% | 0.88% VDD, 1.01% VSS | own check, R24 | 1.13% VDD, 1.21% VSS | own check, R24 |
-| Scan shift of one load at 100 MHz | | 6.72 us (longest chain 672 flops) | own check, R24 | 6.72 us (longest chain 672 flops) | own check, R24 |
-| Dispatch to `cmp_done` of the first op after a wake | 26 cycles in the base top, 24 in the ECO'd top and the 900 MHz grade | 26 cycles (base top), 24 cycles (ECO'd top) | bench `+test=idle`, R24 | 24 cycles | R24 |
-| ECO'd top: setup, hold, throughput | no negative slack, 8000 FMAs per kcycle | +59.0 ps, +15.0 ps, 8000 | R24 | | |
-| ECO'd top: cells added, removed, resized or moved | none (frozen base layers, placement and clock tree) | 0; 8 spares used, 32 nets routed again on M2 to M7 | R24 | | |
-| Slot of the 900 MHz grade | ports, pins, pin order and outline of the 800 MHz levels | | | unchanged at both levels (`frozen`) | R24 |
+| Die area | 10,985 um2 partition, 67,664 um2 top | 10,984.7 and 67,663.4 um2 | R25 | the same | R25 |
+| Shapes past the die | none, in DEF, GDS and LEF | none at both levels | own check, R25 | none at both levels | R25 |
+| Slot against release 1.3 | die, ports, pin shapes and pin order unchanged | unchanged at all three levels | `make slot-LEVEL`, R25 | unchanged at both levels | R25 |
+| Top aspect ratio | at most 1.3 | 1.13 | R25 | 1.13 | R25 |
+| Channel between partitions | at most 12 um | 11.04 um | R25 | 11.04 um | R25 |
+| SLVT share | at most 32% a level and over the CU | 2.9% partition, 0.0% top, 2.0% of the CU | own check, R25 | 5.5%, 0.1%, 3.8% | own check, R25 |
+| Full-load standard-cell power of the CU | release 1.5: at most 35.6 mW, 40.1 mW at 900 MHz, and no rise above release 1.4 | 33.94 mW (release 1.4: 35.72 mW, R24), met | own check, R25 | 39.55 mW (release 1.4: 41.16 mW, R24), met | own check, R25 |
+| Idle standard-cell power of the CU | release 1.5: at most 4.01 mW, 4.83 mW at 900 MHz | 1.98 mW (release 1.4: 4.37 mW, R24), met | own check, R25 | 2.37 mW (release 1.4: 5.82 mW, R24), met | own check, R25 |
+| Idle share of full load | at most 15%; release 1.5: at most 13.6% at 900 MHz | 5.8% | own check, R25 | 6.0% | own check, R25 |
+| Scatter over three rebuilds, full load / idle | | 34.85 to 35.12 / 2.04 to 2.34 mW | own check, R25 | 39.03 to 39.54 / 2.27 to 2.42 mW | own check, R25 |
+| Flow's final timing against sign-off's, by class | within 3 ps, or each larger gap explained | hold within 3 ps but for the output budgets (the timer's reference arrival), the top's partition inputs (gates with joined inputs) and one class at 3.0 ps from extraction; port inputs within 1.3 ps; setup gaps from the flow's extraction, output budgets and joined inputs | `make correlation-LEVEL`, R25 | the same causes, and the scan-in ports' hold 4.4 ps apart from extraction | R25 |
+| Static IR drop, partition (estimate) | 1.5% | 0.70% VDD, 0.73% VSS | R25 | 0.50% VDD, 0.55% VSS | R25 |
+| Static IR drop, top (estimate) | 1.0% | 0.40% VDD, 0.53% VSS | R25 | 0.46% VDD, 0.60% VSS | R25 |
+| Static IR drop, sum per rail (estimate) | 2.5% | 1.10% VDD, 1.27% VSS | own check, R25 | 0.96% VDD, 1.15% VSS | own check, R25 |
+| Scan shift of one load at 100 MHz | | 6.72 us (longest chain 672 flops) | own check, R25 | 6.72 us (longest chain 672 flops) | own check, R25 |
+| Dispatch to `cmp_done` of the first op after a wake | 26 cycles in the base top, 24 in the ECO'd top and the 900 MHz grade | 26 cycles (base top), 24 cycles (ECO'd top) | bench `+test=idle`, R25 | 24 cycles | R25 |
+| ECO'd top: setup, hold, throughput | no negative slack, 8000 FMAs per kcycle | +173.1 ps, +18.3 ps, 8000 | R25 | | |
+| ECO'd top: cells added, removed, resized or moved | none (frozen base layers, placement and clock tree) | 0; 4 spares used, 22 nets with new wiring on M2 to M7 | R25 | | |
+| Slot of the 900 MHz grade | ports, pins, pin order and outline of the 800 MHz levels | | | unchanged at both levels (`frozen`) | R25 |
 
-The figures marked R24 come from the release run of release 1.4, a clean
-checkout whose GDS equal the project build's byte for byte. The spare rows
+The figures marked R25 come from the project build of release 1.5, from
+which a clean checkout of the release commit is rebuilt in the release run.
+The spare rows
 keep the plan of R18 and R20. The IR and power
 figures are estimates, because the SRAM views are typical
 only. Sign-off takes the macros' power from those views (2.29 mW for each
@@ -181,6 +190,15 @@ spares, 32 nets routed again). Run R24 rebuilt it from a clean checkout of
 the project build's, and release 1.3 rebuilt from `2235661` gave R22's GDS
 and DEF checksums at all five levels.
 
+Release 1.5 changes the top's RTL (nine domain gates with their enable
+register, run R25) and keeps the partition's RTL, the constraints, outlines,
+pins, spare plan, limits, bench and ECO 1 patches of release 1.4. The
+layout flow swaps the clock gates for stronger LVT masters before the tree,
+builds the top's tree with a skew bound of 0, and repairs hold after
+routing against the routed tree's reference register, asking 20 ps at both
+tops. All five levels were laid out again, and the ECO'd top was made again
+in metal alone on four spares of the new top (22 nets with new wiring).
+
 You build a release from its own commit in a clean checkout, with `make
 signoff` and then `make views`. The layouts of a release belong to its own
 commit. Release 1.2 rebuilt from `a524b31` with the tools as installed
@@ -219,38 +237,54 @@ partition, the partition's spare flops on its gated clock, the top's port
 registers clocked early, SRAM taps only from ungated buffers, hold repaired
 on extracted wires after routing (both hold guards met with 377 hold
 buffers per partition against 1,613), the slot check against release 1.3,
-and all five levels signed off from a clean checkout.
+and all five levels signed off from a clean checkout. Closed in release
+1.5: the idle clock domains (design review, rows D1 to D7), with the domain
+gates and their proof on the base RTL and the patched sources of the ECO'd
+top and the grade, the cause of the top tree's swing (the skew bound below
+the tree builder's own reserve) and its fix, the partitions' insertion
+delay lowered at its cause (clock gates on stronger LVT masters), the flow's
+routed hold step counting the port budgets from the routed tree, class
+tables with the sign-off constraints of each mode and a correlation table
+of every level, the scatter measured again on the new tree, a picture of
+each top's tree by domain gate, and all four power targets of release 1.4
+met at both grades with every guard held.
 
 Open or weak:
 
-- Release 1.4 misses power targets after the attempts of run R23 (see
-  `signoff/pending`, rows `power.*`). At 800 MHz the CU takes 35.72 mW at
-  full load (target 35.6) and 4.37 mW in idle (target 4.01), and at 900 MHz 41.16 mW (target 40.1) and 5.82 mW (target 4.83), with an idle share of 14.1% against release 1.3's 13.6%. What
-  limits idle is the top's clock tree above its 842 storage gates (2.6 mW
-  on about 250 buffers, 13 levels deep to match the partitions' insertion
-  delay), which neither smaller tree cells (trial B) nor gates drawn
-  together (trial E) lowered, the top's ungated registers (0.58 mW; gates
-  on smaller sets, trial H, gave 0.18 mW back for more tree) and the port
-  and hold buffers on `ld_data`. The sizing and threshold step found the
-  partition's logic 92% RVT and gained nothing (trial K). A shallower top
-  tree would need the partitions' latency taken out of the top's balance,
-  which moves every path between the levels, and was not tried.
-- The top's clock tree moves by up to 200 buffers (0.7 mW in idle) between
-  layouts that differ only in the partition's hold buffers (958 to 1,162 in
-  R23), which is more than twice the scatter that the rebuilds of release
-  1.3 showed, so the power figures of one layout carry that uncertainty.
-  Why the builder makes a larger tree from nearly the same input was not
-  found.
-- The post-tree rule that no path class be worse than release 1.3's is not
-  met (R23), and the classes move as far between layouts that differ only
-  in placement. The sign-off guards are met at every level.
-- The 900 MHz grade's margins are small: +33.0 ps setup in the partition
-  and +15.4 ps hold at the top (R24). Its top asks 20 ps of hold after
-  routing against 16 ps at the other levels, because sign-off picks the
-  reference register of the port budgets on the routed tree and the flow
-  keeps the one picked when the tree was built (4 ps apart on the dispatch
-  ports). Picking it again after routing would fix the cause at every
-  level but lays all five out again.
+- Release 1.5 is signed off in the project build (R25). Its release run
+  from a clean checkout of the release commit is recorded separately, and
+  release 1.4 stays buildable from `22817ca`.
+- Five mutants of the new enable logic survive sign-off's draw at
+  `tattler_cu` (bars still met, 86.7% and 90%). Three hold a domain gate
+  open more often than needed, which changes power and no port, so the
+  locked bench cannot see them. Two remove a term of the enable that another
+  term covers a cycle earlier. The domain proof fails when a needed term is
+  missing (`make domain-gate-proof-bad`) and cannot fail on a gate held
+  open. R25 lists them.
+- The domain proof judges every edge from the second after power-up. At the
+  first, the staged reset and the enable register hold their power-up
+  values, and the gated registers see the staged reset's second edge. Every
+  later entry into reset is judged.
+- The flow's final timing differs from sign-off's by more than 3 ps in
+  several classes (R25). Setup gaps come from the flow's own extraction
+  (about 9% more capacitance than sign-off's; on sign-off's SPEF they close
+  to about 1 ps), the output budgets (the flow's timer counts the reference
+  register's other arrival, pessimistic in both checks) and gates with two
+  inputs on one net. The flow still reads ``scan_en`` to the partition's
+  entry gate test enable with the free scan enable of its own constraints,
+  a path that sign-off times in neither mode.
+- Both tops still ask 20 ps of hold after routing. R25 reads the functional
+  port inputs' hold within 1.3 ps of sign-off at both tops, and the grade's
+  scan-in ports 4.4 ps apart from extraction, so the ask stays for this
+  release.
+- The release's own layouts read 0.9 mW below the rebuilds at full load at
+  800 MHz, where their partition trees came out smaller (68 buffers against
+  78 to 111). A figure of one layout carries about 1.2 mW of full-load
+  uncertainty at 800 MHz and 0.5 mW at 900 MHz; every rebuild meets the
+  targets.
+- The partition's static IR drop rose from 0.47% to 0.70% (VDD) with the
+  stronger clock gates, within its 1.5% share and a sum of 1.10% against
+  2.5%.
 - The landing checks look for shapes past the die in the partitions'
   placed DEFs and in the top's floorplan, since the top is not placed there.
   The final DEF, GDS and abstract of every level are checked in `make
@@ -261,9 +295,9 @@ Open or weak:
   checks run as an extra bench, which does not count at a release. The
   partition's load-row wait mutant is shown equivalent by `make
   load-wait-proof` and by sign-off's own analysis.
-- The top carries 1,837 hold buffers (R24), most of them on the registers
-  behind the input ports, and the count moves by a few hundred between
-  layouts that differ only in placement.
+- The top carries 2,317 hold buffers at 800 MHz and 3,137 at 900 MHz
+  (R25), most of them on the registers behind the input ports, and the
+  count moves by a thousand between rebuilds.
 - The ECO stage finds the patch by random simulation of both netlists,
   which proves nothing by itself. Sign-off's equivalence check on the ECO'd
   top is the proof. The cell mode ran on the release 1.2.1 top (four new
@@ -286,7 +320,7 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: model and script tests, bench, coverage and mutants of each configuration (the ECO'd top's and both 900 MHz levels' too), the load-row wait proof, the partition through global placement with its equivalence proof, early sign-off of every level, floorplan rules of both partitions, the top's floorplan checked for shapes past the die |
+| `make test` | the landing checks: model and script tests, bench, coverage and mutants of each configuration (the ECO'd top's and both 900 MHz levels' too), the load-row wait proof, the domain proof and its failing case, the partition through global placement with its equivalence proof, early sign-off of every level, floorplan rules of both partitions, the top's floorplan checked for shapes past the die |
 | `make place` | the partition through placement |
 | `make tattler_cu-place` | the top through placement |
 | `make ci` | the partition through global placement and the equivalence proof |
@@ -296,6 +330,10 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make own-checks-grade_900` | the own checks on the 900 MHz grade, with its simulations at 1.110 ns |
 | `python3 scripts/own/idle_power.py` | the idle-power check alone, with the power of both windows by group, level and unit (`power_groups.json`, tabled by `scripts/power_table.py`) |
 | `make stage-paths-LEVEL STAGE=4_cts` | the worst setup and hold paths of each path class at a stage (`3_place` or `4_cts`) |
+| `make class-tables-LEVEL STAGE=4_cts` | the worst setup at SS and hold at FF of each path class with the sign-off constraints of each mode, after the tree (`4_cts`) or on the final layout (`6_final`), and the flow's own worst paths with `scan_en` free |
+| `make correlation-LEVEL` | the final class tables beside sign-off's, class by class, with gaps over 3 ps marked |
+| `make domain-gate-proof` | the proof that no register behind a domain gate changes while its enable is low, on the base RTL and the patched sources of the ECO'd top and the grade (`make domain-gate-proof-bad` shows it failing without an enable term) |
+| `make tree-picture-LEVEL` | a picture of a routed top's clock tree by domain gate (`doc/img/tattler_cu_tree.png`) |
 | `make spare-plan-LEVEL` | writes the level's spare mix (`flow/LEVEL/spare_mix.tcl`) from its synthesized netlist |
 | `make floorplan-rules-LEVEL` | the floorplan check on the globally placed level, spare groups and shapes past the die included |
 | `make spares-final-LEVEL` | checks that every spare and tie cell of the final layout has the master, place and orientation it had after global placement (`make signoff` runs it for each level) |
@@ -306,7 +344,7 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make cell-counts` | the placed cells of each routed level and of the whole CU |
 
 Runs repeat exactly at a fixed thread count. The layouts of releases 1.2,
-1.2.1, 1.3 and 1.4 were built with `NUM_CORES=8`. The 900 MHz grade gave the same
+1.2.1, 1.3, 1.4 and 1.5 were built with `NUM_CORES=8`. The 900 MHz grade gave the same
 layouts with `NUM_CORES=4` (R20) and `NUM_CORES=8` (R21). `scripts/pin_places.py` wrote the committed pin lists
 (`flow/LEVEL/pin_places.tcl`) from the routed DEFs of release 1.2.
 
