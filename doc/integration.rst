@@ -987,19 +987,19 @@ op or a load row.
      - in the RTL copy of the 900 MHz grade, from the ECO 1 patches
      - R22
    * - 1.5
-     - the release commit of R25
+     - ``9099719``
      - ``tattler_cu`` and ``tattler_cu_eco1``
      - 4 and 2 cycles
      - 26 and 24 cycles
      - four spare gates rewired in metal on the new top (22 nets)
-     - R25
+     - R26
    * - 1.5
-     - the release commit of R25
+     - ``9099719``
      - ``tattler_cu_900``
      - 2 cycles
      - 24 cycles
      - in the RTL copy of the 900 MHz grade, from the ECO 1 patches
-     - R25
+     - R26
 
 You build a release from its own commit in a clean checkout with ``make
 signoff``, which writes each level's layout under ``build/LEVEL/final``,

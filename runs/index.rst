@@ -271,6 +271,16 @@ estimates.
      - 0
      - as R24 (frozen outlines)
      - `R25 idle clock domains <r25_idle_clock_domains.rst>`_
+   * - R26
+     - all five, release 1.5
+     - release bars, SIGNOFF PASS; views complete
+     - +67.7, +173.2, +173.1, +32.4, +122.1 (SS)
+     - 0
+     - +14.8, +18.2, +18.3, +15.2, +18.4 (FF)
+     - 0
+     - 0
+     - as the project build
+     - `R26 release 1.5 <r26_release_1_5.rst>`_
 
 RTL freeze
 ----------

@@ -26,14 +26,16 @@ branch in its own colour (`doc/img/tattler_cu_tree.png` and
 
 ## Status
 
-Both grades are **signed off** at all five levels in the project build of
-run R25, as release 1.5: the 800 MHz partition `cu_simd`, its top
+Both grades are **signed off** and released as release 1.5 (commit
+`9099719`, run R26, from the project build of run R25): the 800 MHz partition `cu_simd`, its top
 `tattler_cu` and the ECO'd top `tattler_cu_eco1` (wake latency 2 cycles,
 made in metal alone on spares of the top), and the 900 MHz grade
 `cu_simd_900` and `tattler_cu_900` in the same slot. The outlines are
 frozen at 94.176 x 116.64 um and 276.912 x 244.35 um for both grades.
-Release 1.4 (run R24, commit `22817ca`) is the last release rebuilt from a
-clean checkout.
+A clean checkout of the release commit read SIGNOFF PASS at all five
+levels in `make signoff` and at the release bars, with every GDS and DEF
+equal to the project build's, and release 1.4 rebuilt from `22817ca` gave
+R24's checksums at all five levels (R26).
 
 Release 1.5 stops most of the top's clock tree while the CU is idle and
 lowers both levels' clock trees. Nine domain gates, one where each branch
@@ -112,6 +114,7 @@ it off from a clean checkout. The repository holds no tags.
 | 1.2.1 | `5f80036` | R19 | release 1.2's partition, the top with no shape past its die and release 1.2's pins, and the ECO'd top made again on it |
 | 1.3 | `2235661` | R22 | release 1.2.1's three levels byte for byte, and the 900 MHz grade `cu_simd_900` and `tattler_cu_900` in the same slot |
 | 1.4 | `22817ca` | R24 | all five levels laid out again with lower standard-cell power at both grades, in release 1.3's slot, with the ECO'd top made again in metal alone |
+| 1.5 | `9099719` | R26 | domain gates on the top's clock tree and stronger clock gates at both grades, every power target met, in release 1.3's slot, with the ECO'd top made again in metal alone |
 
 Run R11 rebuilt release 1.0 with `make signoff NUM_CORES=6` (SIGNOFF PASS at
 both levels, own checks 7 of 7), then ran `signoff run signoff/NAME.toml
@@ -251,9 +254,10 @@ met at both grades with every guard held.
 
 Open or weak:
 
-- Release 1.5 is signed off in the project build (R25). Its release run
-  from a clean checkout of the release commit is recorded separately, and
-  release 1.4 stays buildable from `22817ca`.
+- The first release run of the ECO'd top stopped on a full disk, and the
+  two levels after it did not start; all three passed when run again after
+  scratch builds were removed (R26). A release run with every level needs
+  about 20 GB beside the project build.
 - Five mutants of the new enable logic survive sign-off's draw at
   `tattler_cu` (bars still met, 86.7% and 90%). Three hold a domain gate
   open more often than needed, which changes power and no port, so the
