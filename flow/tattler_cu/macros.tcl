@@ -86,7 +86,25 @@ proc face_across {pair y west_x east_x} {
 
 # Load staging at the south end, above the band of port registers
 set step 2.16
-face_across $staging [expr {$step * ceil($::env(PORT_BAND) / $step - 1e-6)}] $west_x $east_x
+set staging_y [expr {$step * ceil($::env(PORT_BAND) / $step - 1e-6)}]
+if {![info exists ::env(STAGING_STACK_ROWS)]} {
+    face_across $staging $staging_y $west_x $east_x
+} else {
+    # Stacked in the middle of the spine, so that both south partitions keep
+    # their whole spine edge free of macro: their sclk, lw_* and sd_* pins lie
+    # at the same height on both sides. The lower half of the row faces west
+    # and the upper half east, and each stands STAGING_STACK_SHIFT off the
+    # middle away from its pins, since its 520 pins need more of their strip
+    # than the partition's pins need of the other.
+    lassign $staging upper lower
+    set staging_master [[lindex $staging 0] getMaster]
+    set staging_width [expr {double([$staging_master getWidth]) / $micron}]
+    set staging_height [expr {double([$staging_master getHeight]) / $micron}]
+    set stack_x [expr {0.054 * round(($spine_west + $spine_east - $staging_width) / 2 / 0.054)}]
+    set upper_y [expr {$step * ceil(($staging_y + $staging_height + $::env(STAGING_STACK_GAP)) / $step - 1e-6)}]
+    place $lower [expr {$stack_x + $::env(STAGING_STACK_SHIFT)}] $staging_y R0
+    place $upper [expr {$stack_x - $::env(STAGING_STACK_SHIFT)}] $upper_y MY
+}
 
 # Op buffer at the north end, below the band of dispatch and completion registers
 set opbuffer_height [expr {double([[[lindex $opbuffer 0] getMaster] getHeight]) / $micron}]
