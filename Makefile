@@ -300,8 +300,10 @@ include flow/cu_simd/level.mk
 -include flow/tattler_cu_eco1/level.mk
 -include flow/cu_simd_900/level.mk
 -include flow/tattler_cu_900/level.mk
+-include flow/tattler_cu_compact/level.mk
 include flow/common/correlation.mk
 include flow/common/tree_picture.mk
+include flow/common/layout_maps.mk
 include formal/domain_gate.mk
 
 synth: cu_simd-synth
@@ -354,6 +356,19 @@ own-checks-tattler_cu_eco1:
 		--top-spef '$(REAL_BUILD)/signoff/tattler_cu_eco1/parasitics/{corner}.spef' \
 		--work-dir $(REAL_BUILD)/own/tattler_cu_eco1 --log-dir $(REAL_BUILD)/own/tattler_cu_eco1/logs
 
+# The same checks on the compact top, with the ECO'd RTL and bench and the
+# compact top's die area target
+.PHONY: own-checks-tattler_cu_compact
+own-checks-tattler_cu_compact:
+	$(PYTHON) scripts/own/run_all.py --design designs/tattler_cu_eco1.json \
+		--top-netlist $(tattler_cu_compact_DIR)/final/tattler_cu_compact.v \
+		--top-def $(tattler_cu_compact_DIR)/final/tattler_cu_compact.def \
+		--top-report $(REAL_BUILD)/signoff/tattler_cu_compact/report.json \
+		--flat-netlists $(REAL_BUILD)/signoff/cu_simd/layout/final.v $(REAL_BUILD)/signoff/tattler_cu_compact/layout/final.v \
+		--top-spef '$(REAL_BUILD)/signoff/tattler_cu_compact/parasitics/{corner}.spef' \
+		--levels cu_simd tattler_cu_compact --configs flow/cu_simd/config.mk flow/tattler_cu_compact/config.mk \
+		--work-dir $(REAL_BUILD)/own/tattler_cu_compact --log-dir $(REAL_BUILD)/own/tattler_cu_compact/logs
+
 # The same checks on the 900 MHz grade, at its period
 .PHONY: own-checks-grade_900
 own-checks-grade_900:
@@ -378,7 +393,7 @@ signoff-grade_900:
 # Sign-off of every level, partition first, then the own checks, with the
 # spares of each final layout checked against their placement, every shape
 # checked inside the die and the slot checked against release 1.3; the 800 MHz grade with its ECO level, then
-# the 900 MHz grade
+# the 900 MHz grade, then the compact top on the 800 MHz partition
 signoff:
 	$(MAKE) signoff-cu_simd cu_simd-views spares-final-cu_simd die-shapes-cu_simd slot-cu_simd
 	$(MAKE) signoff-tattler_cu spares-final-tattler_cu die-shapes-tattler_cu slot-tattler_cu
@@ -386,6 +401,8 @@ signoff:
 	$(MAKE) signoff-tattler_cu_eco1 spares-final-tattler_cu_eco1 die-shapes-tattler_cu_eco1 slot-tattler_cu_eco1
 	$(MAKE) own-checks-tattler_cu_eco1
 	$(MAKE) signoff-grade_900
+	$(MAKE) signoff-tattler_cu_compact spares-final-tattler_cu_compact die-shapes-tattler_cu_compact
+	$(MAKE) own-checks-tattler_cu_compact
 
 # Hand-off views of each level under build/views, taken or written from
 # the layout that sign-off passed
@@ -478,7 +495,7 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call HANDOFF_RULES,$(level))))
 
-HANDOFF_LEVELS = cu_simd tattler_cu tattler_cu_eco1 cu_simd_900 tattler_cu_900
+HANDOFF_LEVELS = cu_simd tattler_cu tattler_cu_eco1 cu_simd_900 tattler_cu_900 tattler_cu_compact
 
 views: $(foreach level,$(HANDOFF_LEVELS),$(REAL_BUILD)/views/$(level)/README.txt)
 	ls -l $(addprefix $(REAL_BUILD)/views/,$(HANDOFF_LEVELS))

@@ -1732,6 +1732,13 @@ def rule_aspect_ratio(check):
     return aspect <= limit, f"die {width:.3f} x {height:.3f} um, aspect {aspect:.3f} (at most {limit:g})"
 
 
+def rule_die_area(check):
+    die = check.design.die
+    width, height = check.um(die[2] - die[0]), check.um(die[3] - die[1])
+    limit = check.target["die_area_max_um2"]
+    return width * height <= limit, f"die {width:.3f} x {height:.3f} um, {width * height:.1f} um2 (at most {limit:g})"
+
+
 def partitions(check):
     name = check.target["partition"]
     return [macro for macro in check.macros if macro.master == name]

@@ -11,7 +11,7 @@ from pathlib import Path
 THRESHOLDS = (("_ASAP7_75t_L", "L"), ("_ASAP7_75t_R", "R"), ("_ASAP7_75t_SL", "SL"))
 PHYSICAL = ("FILLER", "TAPCELL", "DECAP", "TIEHI", "TIELO")
 GROUPS = ("clock network", "register clocks", "register data", "logic", "leakage")
-POWER_LEVELS = ("tattler_cu", "tattler_cu_900")
+POWER_LEVELS = ("tattler_cu", "tattler_cu_900", "tattler_cu_compact")
 HOLD = re.compile(r"hold[0-9]+")
 
 ROWS = (
@@ -243,7 +243,8 @@ def column(level, label, build, power):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare one layout level between builds as a list-table.")
-    parser.add_argument("columns", nargs="+", metavar="LABEL=BUILD")
+    parser.add_argument("columns", nargs="+", metavar="LABEL=BUILD[:LEVEL]",
+                        help="a build folder, and the level to take from it where it is not --level")
     parser.add_argument("--level", required=True)
     parser.add_argument("--power", action="append", type=Path, default=[], metavar="FILE",
                         help="power_groups.json, once for each column in order")
@@ -251,13 +252,19 @@ def main():
     columns, powers = [text.partition("=")[::2] for text in arguments.columns], arguments.power
     if len(columns) < 2 or not all(label and build for label, build in columns):
         parser.error("give two or more columns, each as LABEL=BUILD")
-    if powers and arguments.level not in POWER_LEVELS:
-        parser.error(f"--power applies only to {' and '.join(POWER_LEVELS)}")
+    levels = []
+    for index, (label, build) in enumerate(columns):
+        build, _, level = build.partition(":")
+        columns[index] = (label, build)
+        levels.append(level or arguments.level)
+    if powers and not all(level in POWER_LEVELS for level in levels):
+        parser.error(f"--power applies only to {', '.join(POWER_LEVELS)}")
     if powers and len(powers) != len(columns):
         parser.error(f"{len(powers)} --power files for {len(columns)} columns")
 
     powers = powers or [None] * len(columns)
-    tables = [column(arguments.level, label, Path(build), power) for (label, build), power in zip(columns, powers)]
+    tables = [column(level, label, Path(build), power)
+              for (label, build), level, power in zip(columns, levels, powers)]
 
     # Print the list-table
     print(f".. list-table:: {arguments.level}\n   :header-rows: 1\n   :stub-columns: 1\n")

@@ -377,3 +377,23 @@ def test_level_configs_are_read():
     assert partition["MAX_ROUTING_LAYER"] == "M6"
     assert partition["ADDITIONAL_LEFS"].endswith("fakeram7_128x64.lef")
     assert top["MAX_ROUTING_LAYER"] == "M7"
+
+
+@pytest.mark.parametrize("limit, word", [(18700.0, "PASS"), (18600.0, "FAIL")])
+def test_compact_die_area(limit, word):
+    rules = top_case_rules()
+    text = rules.read_text()
+    assert "die_area_max_um2 = 62250.0" in text
+    rules.write_text(text.replace("die_area_max_um2 = 62250.0", f"die_area_max_um2 = {limit}"))
+    config, lefs = LEVELS["tattler_cu"]
+    def_file, listing = spare_cases.write_case("tattler_cu", tempfile.mkdtemp(), base=CASES / "top_good.def")
+    command = [sys.executable, str(SCRIPT), "--level", "tattler_cu_compact", "--config", str(config),
+               "--def", str(def_file), "--rules", str(rules), "--spare-plan", str(spare_cases.LEVELS["tattler_cu"]["plan"]),
+               "--spares", str(listing)]
+    for lef in TECH_LEFS + lefs:
+        command += ["--lef", str(lef)]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=120)
+    lines = {line.split()[1]: line for line in result.stdout.splitlines() if line.startswith(("PASS", "FAIL"))}
+    assert lines["die_area"].startswith(word), result.stdout + result.stderr
+    assert "140.000 x 133.200 um, 18648.0 um2" in lines["die_area"]
+    assert result.returncode == (0 if word == "PASS" else 1)

@@ -184,3 +184,21 @@ def test_a_layout_without_clock_nets_fails(tmp_path):
     result = run(f"Good={good}", f"Plain={plain}")
     assert result.returncode != 0 and result.stdout == ""
     assert "no nets with USE CLOCK" in result.stderr
+
+
+def test_column_takes_its_own_level(tmp_path):
+    old = build(tmp_path / "old")
+    new = tmp_path / "new"
+    text = layout()
+    routed = new / "tattler_cu_compact" / "final" / "tattler_cu_compact.def"
+    routed.parent.mkdir(parents=True)
+    routed.write_text(text)
+    report = new / "signoff" / "tattler_cu_compact" / "report.json"
+    report.parent.mkdir(parents=True)
+    digest = hashlib.sha256(text.encode()).hexdigest()
+    report.write_text(json.dumps({"verdict": "PASS", "figures": FIGURES,
+                                  "inputs": {"build/tattler_cu_compact/final/tattler_cu_compact.def": digest}}))
+    result = run(f"Released={old}", f"Compact={new}:tattler_cu_compact")
+    assert result.returncode == 0, result.stderr
+    assert "Compact tattler_cu_compact" in result.stderr
+    assert rows(result.stdout)["Figure"] == ["Released", "Compact"]

@@ -11,4 +11,4 @@ $$($(1)_DIR)/final/$(1)_tree.png: $$($(1)_DIR)/final/$(1).gds scripts/tree_pictu
 endef
 
 # Only the levels whose settings were read
-$(foreach level,$(filter tattler_cu tattler_cu_900,$(LEVELS)),$(eval $(call TREE_PICTURE_RULES,$(level))))
+$(foreach level,$(filter tattler_cu tattler_cu_900 tattler_cu_compact,$(LEVELS)),$(eval $(call TREE_PICTURE_RULES,$(level))))

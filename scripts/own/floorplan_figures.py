@@ -4,6 +4,7 @@
 import argparse
 import subprocess
 import sys
+import tomllib
 from pathlib import Path
 
 import common
@@ -11,7 +12,20 @@ from common import Missing, progress
 
 NAME = "floorplan_figures"
 FLOORPLAN_CHECK = common.ROOT / "scripts" / "check_floorplan.py"
+FLOORPLAN_RULES = common.ROOT / "scripts" / "floorplan_rules.toml"
 FIGURES = {"cu_simd": ["utilization", "die_shapes"], "tattler_cu": ["aspect_ratio", "partition_channel", "die_shapes"]}
+# Figures that only some levels' targets hold
+OPTIONAL_FIGURES = ["die_area"]
+
+
+def figures_of(level, kind):
+    """The figures judged at a level: its kind's, and those of its own targets."""
+    with open(common.need(FLOORPLAN_RULES, "floorplan targets"), "rb") as stream:
+        rules = tomllib.load(stream)
+    if level not in rules:
+        raise Missing(f"no floorplan targets for {level} in {common.shown(FLOORPLAN_RULES)}")
+    own = rules[level].get("rules", rules.get(rules[level].get("like", ""), {}).get("rules", []))
+    return FIGURES[kind] + [figure for figure in OPTIONAL_FIGURES if figure in own]
 
 
 def judge(level, figures, def_file, config, platform, lefs):
@@ -56,9 +70,10 @@ def main():
         if not arguments.platform.is_dir():
             raise Missing(f"missing platform folder {common.shown(arguments.platform)} (make platform)")
         results = {}
-        levels = ((arguments.partition_level, FIGURES["cu_simd"], arguments.partition_def, arguments.partition_config,
-                   arguments.partition_lef),
-                  (arguments.top_level, FIGURES["tattler_cu"], arguments.top_def, arguments.top_config, arguments.top_lef))
+        levels = ((arguments.partition_level, figures_of(arguments.partition_level, "cu_simd"), arguments.partition_def,
+                   arguments.partition_config, arguments.partition_lef),
+                  (arguments.top_level, figures_of(arguments.top_level, "tattler_cu"), arguments.top_def,
+                   arguments.top_config, arguments.top_lef))
         for level, figures, def_file, config, lefs in levels:
             for rule, (word, detail) in judge(level, figures, def_file, config, arguments.platform, lefs).items():
                 progress(NAME, f"{level} {rule}: {word} {detail}")
