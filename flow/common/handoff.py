@@ -210,7 +210,9 @@ def ir(args):
         judged = re.search(r"([\d.]+) mV at (\S+)", text)
         if not judged:
             fail(f"cannot parse sign-off's drop/{rail} item '{text}'")
-        names = [node["Instance"] for node in nodes]
+        # The analysis writes the brackets of bus registers escaped, and
+        # sign-off's item plain
+        names = [node["Instance"].replace("\\", "") for node in nodes]
         if abs(float(judged.group(1)) - drop * 1e3) > 0.01 or judged.group(2) not in names:
             fail(f"{rail}: {drop * 1e3:.3f} mV at {', '.join(names[:3])} here, but sign-off says '{text}'")
         rows.append((rail, drop, nodes))
