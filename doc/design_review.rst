@@ -743,3 +743,88 @@ each.
        proof runs on all three RTLs. The port buffers are not an attempt.
        The top's spare flops stay on ``sclk``.
      - The domain proof (R25); the spare check of each top
+
+Compact top (release 1.6)
+-------------------------
+
+Release 1.6 adds ``tattler_cu_compact``, a top with the staging macros
+stacked in a narrower spine, on the released partition layout. The plan was
+read against the requirements, the whole plan, the earlier rows, the top's
+RTL, its floorplan, pin and grid scripts, the macros' LEFs and the release
+1.5 records. Four serious faults and a set of minor points were found, and
+the plan was changed for each. The rows are cited as compact top C1 to C5,
+apart from the second pass's C1 to C4 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The south end had no rows for the load and store logic. At a 49.68 um
+       spine with both staging macros stacked in the south half, about
+       2,060 um2 of rows remain there, against about 4,400 flops (row
+       register 522, staging tags 576, gather buffers 2,208, output queue
+       1,108), roughly 2,300 um2 of cells with their muxes, gates and
+       ``ld_data`` hold buffers. That is over 100% before the 0.60
+       placement density.
+     - serious
+     - The width is derived from the south end's cell area at the placement
+       density as well as from the pins, the stack and the tracks, and the
+       largest need (64.80 um) gave the first trial. The port band under the
+       stack carries a density cap during global placement.
+     - The width derivation in the specification's "Compact top outline",
+       and the placement density map of each trial (R27)
+   * - C2
+     - The stack column lacked vertical tracks. Over the macros only M5 and
+       M7 cross between the grid's straps, and M3 runs only beside them. At
+       49.68 um a cut through the stack gives about 950 tracks after the
+       router's layer adjustment, against about 950 nets that must cross it.
+     - serious
+     - The nets through the stack are counted against its tracks before any
+       layout, and each width is judged by a trial global route, read by
+       layer and region on the congestion map.
+     - The trial records with overflow by layer and region and the
+       congestion maps (R27)
+   * - C3
+     - The width rule judged hold where it cannot pass. Before the tree every
+       clock is ideal, so the SRAM write class reads -23 to -14 ps at FF at
+       any width, and a setup-only reading accepts a width at +1 ps that the
+       early capture after the tree takes below the +20 ps guard.
+     - serious
+     - A width is judged at global route for overflow and after the tree
+       with the sign-off SDC of each mode (no class below 0 ps at SS setup
+       or FF hold, ``func`` setup at least +20 ps).
+     - The class tables of each trial (R27)
+   * - C4
+     - Nothing checked the die-area target. The compact top's limits are the
+       top's without a die-area goal, so a 64.8 um spine over the first
+       estimate would pass sign-off with nothing listed.
+     - serious
+     - The outline script refuses a die above 62,250 um2, and the floorplan
+       check's ``die_area`` rule judges the final layout in the own checks.
+       The frozen outline joins the limits as a die-area goal at release.
+     - The outline script on a 66.96 um spine and the rule on release 1.5's
+       top, both failing, and the own checks of the compact top (R27)
+   * - C5
+     - Minor points. A stack against one side would put most of a south
+       partition's pins behind a macro across a 2.16 um gap. The outline
+       script counted an M7 strap every 10.8 um where the grid has one
+       every 2.7 um. The locked bench expects the ECO'd top's wake latency.
+       The east partitions meet the M7 straps at a new offset. A sixth level
+       adds a build and views to the release run, which once stopped on a
+       full disk.
+     - minor
+     - Both south partitions have their ``sclk``, ``lw_*`` and ``sd_*`` pins
+       at the same height, so the stack stands in the middle of the spine
+       with a strip of rows on each side and no macro against a partition.
+       The strap count is corrected (45.97 um, release 1.5's outline
+       unchanged). The compact top takes the ECO 1 patch set with its bench.
+       The IR drop is read again at sign-off. The release run starts with
+       more than 20 GB free.
+     - The pin report and sign-off's IR check of the compact top, release
+       1.5's layouts rebuilt to R26's checksums (R27, R28)

@@ -518,6 +518,135 @@ stands 2.16 um off its partition. The top's logic and macros fill
 about 28% of the spine, which leaves room for the buffers on the 512-bit
 buses.
 
+Compact top outline
+~~~~~~~~~~~~~~~~~~~
+
+The compact top (``tattler_cu_compact``) stacks the two staging macros in the
+south half of the spine and narrows the spine from 88.56 um to 62.64 um, on
+the released partition layout. It keeps the released top's height, channel,
+partition orientations and port edges, and the order of the ports along each
+edge. Its area target is 62,250 um2, 8% below release 1.5's 67,664 um2, and
+the outline script refuses a larger die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released top
+     - Compact top
+   * - Spine
+     - 88.56 um
+     - 62.64 um
+   * - Die
+     - 276.912 x 244.35 um (67,664 um2), aspect 1.13
+     - 250.992 x 244.35 um (61,330 um2), aspect 1.03
+   * - Staging macros
+     - side by side at y 10.8 um, facing across a 16.2 um channel
+     - stacked in the middle of the spine, ``u_stage_lo`` (R0, pins west)
+       at y 15.12 um and ``u_stage_hi`` (MY, pins east) at y 64.80 um
+   * - East partitions
+     - x 182.736 um
+     - x 156.816 um
+   * - Port band under the staging macros
+     - 10.8 um
+     - 15.12 um, held to 50% cells in global placement
+
+Both south partitions have their ``sclk``, ``lw_*`` and ``sd_*`` pins at the
+same height (y 49 to 77 um), so a macro against one side would hide one of
+them behind it. The stack therefore stands in the middle of the spine with a
+strip of rows on each side, and no macro stands against a partition. Each
+macro sits 2.7 um off the middle away from its pins, which gives its 520
+pins the wider strip (16.3 um of rows against 10.9 um). The narrow strips'
+rows are kept (``ROW_MIN_WIDTH`` of 10 um), since their end caps are tap
+cells. A 1.62 um soft blockage beside each macro's pin edge keeps cells off
+the routing cells there, which the macro already half covers.
+
+Four needs set the width, and the largest gave the first trial:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Need
+     - Figures
+     - Width
+   * - South pins
+     - 1,079 pins at 80% of 29.3 free slots per um on M3, M5 and M7, with a
+       pair of M7 straps each 5.4 um (the outline script had counted one
+       pair each 10.8 um, which gave 44.49 um; the released outline is set
+       by its macros and does not move). Kept in the released order, with
+       each layer's two-track spacing and clear of the M7 straps, they pack
+       into 58.32 um and not into 56.16 um.
+     - 45.97 um, 58.32 um in order
+   * - Stack
+     - One 33.25 um macro with a 2.16 um gap and 5.4 um of rows on each side
+       for the partitions' pins and the drain engine
+     - 48.37 um
+   * - South cells
+     - Release 1.5's layout holds 2,503 um2 of cells in the south half of
+       the spine (load path 409, store path 1,144, buffers, repair and clock
+       cells 913, taps 38). At the 0.60 placement density they need
+       4,171 um2 of rows. The south half (122.16 um tall) offers
+       122.16 W - 3,731 um2 beside the two macros with their halos.
+     - 64.80 um
+   * - Tracks through the stack
+     - About 950 nets cross it (the ``ld`` bits to the upper macro, the
+       store move bus, half the drain reads, the south partitions' ``sd_*``
+       and ``iss_*`` bits). At 62.64 um a cut through the upper macro has
+       756 M3 tracks in the strips, about 1,150 M5 and 675 M7 tracks clear
+       of the straps, about 1,930 after the router's adjustment of 0.25, so
+       the nets take 49% of them (71% at 49.68 um).
+     - about 47 um at 70%
+
+Each width was judged at global route (overflow by layer and region, read on
+the congestion map) and after the tree with the sign-off SDC of each mode.
+The port band's density cap and the pin-edge blockages came from the first
+trials at 64.80 um, and every width was then laid out with them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spine
+     - Die
+     - Global route overflow
+     - After the tree, worst class
+   * - 64.80 um
+     - 61,858 um2
+     - 35 edges, M6 29, M3 3, M5 3
+     - setup +118.4 ps, hold +14.7 ps
+   * - 62.64 um
+     - 61,330 um2
+     - 14 edges, M6 12, M2 1, M3 1
+     - setup +161.8 ps, hold +15.0 ps
+   * - 60.48 um
+     - 60,802 um2
+     - 16 edges
+     - setup +153.5 ps, hold +14.6 ps
+   * - 58.32 um
+     - 60,274 um2
+     - 37 edges, and the final extraction stopped
+     - setup +118.3 ps, hold +15.0 ps
+   * - 56.16 um
+     - 59,747 um2
+     - the pins do not fit in the released order
+     -
+
+No width routes globally without overflow. Every remaining edge exceeds
+only the capacity that the router's layer adjustment leaves, and the router
+reports free tracks on all of them. They lie on the routing cells at the
+staging macros' pin edges, mostly on M6, and they do not shrink with a wider
+spine, so the width is not what limits them. The 62.64 um spine, with the
+fewest, is kept, and the miss stands in the pending list. The kept layout
+leaves 13 such edges, and the detailed router leaves no violation. R27 holds
+the records, maps and class tables.
+
+The compact top asks its port input registers 50 ps ahead of the mean
+arrival, where the released top asks 40 ps. Its port registers stand closer
+to the south pins, and at 40 ps the shorter wires took twice the released
+top's hold buffers on ``ld_data``, which the bench drives in both power
+windows. Sign-off allows the port registers 62.5 ps about the mean. Its hold
+repair after routing asks 16 ps, since its correlation table shows
+sign-off's port hold within 2 ps of the flow's (R27).
+
 Partition outline
 ~~~~~~~~~~~~~~~~~
 

@@ -281,6 +281,16 @@ estimates.
      - 0
      - as the project build
      - `R26 release 1.5 <r26_release_1_5.rst>`_
+   * - R27
+     - ``tattler_cu_compact``, width trials at 56.16 to 64.80 um
+     - sign-off of the kept 62.64 um layout, SIGNOFF PASS; ten trials at global route and after the tree
+     - +162.7 (SS)
+     - 0
+     - +14.8 (FF)
+     - 13 edges over the adjusted capacity, free tracks on all (trials 13 to 125)
+     - 0
+     - die 61,329.9; cells 4,828.6
+     - `R27 compact top <r27_compact_top.rst>`_
 
 RTL freeze
 ----------

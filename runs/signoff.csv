@@ -69,6 +69,24 @@ tattler_cu_900,setup_slack_ns,0.122129
 tattler_cu_900,synth_cells,21618
 tattler_cu_900,timed_endpoints,33498
 tattler_cu_900,wire_length_um,311046
+tattler_cu_compact,bench_cycles,2502
+tattler_cu_compact,bench_fmas_per_kcycle,8000
+tattler_cu_compact,bench_wake_op_cycles,24
+tattler_cu_compact,bench_window_end_ns,2591.2
+tattler_cu_compact,bench_window_start_ns,1651.2
+tattler_cu_compact,cell_area_um2,4828.62
+tattler_cu_compact,core_area_um2,61194.4
+tattler_cu_compact,die_area_um2,61329.9
+tattler_cu_compact,excepted_endpoints,2
+tattler_cu_compact,exceptions,4
+tattler_cu_compact,hold_slack_ns,0.014801
+tattler_cu_compact,max_delays_ns,1.25
+tattler_cu_compact,period_ns,1.25
+tattler_cu_compact,power_mw,120.67
+tattler_cu_compact,setup_slack_ns,0.162666
+tattler_cu_compact,synth_cells,21589
+tattler_cu_compact,timed_endpoints,33494
+tattler_cu_compact,wire_length_um,367518
 tattler_cu_eco1,bench_cycles,2502
 tattler_cu_eco1,bench_fmas_per_kcycle,8000
 tattler_cu_eco1,bench_wake_op_cycles,24
