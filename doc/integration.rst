@@ -901,6 +901,75 @@ grade's partition, made in each of the two layouts and going into all four
 placements of that grade alike, and a fix in the top is made on each top.
 The spares of each grade are its own, at the places of its own layout.
 
+Compact top
+-----------
+
+``tattler_cu_compact`` (release 1.6) is a narrower top for chips that
+place many compute units. It holds the same function as the ECO'd top
+(wake latency of 2 cycles, 24 cycles from dispatch to the first
+``cmp_done`` after a wake), the same partition layout as release 1.5's tops
+in all four places, and the same ports, clocks, modes and budgets. Its two
+staging macros are stacked in a 62.64 um spine instead of standing side by
+side in an 88.56 um one, so the die is 25.92 um narrower. It does not fit
+the slot of ``tattler_cu``: a chip floorplan takes it as a block of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``tattler_cu`` (release 1.5)
+     - ``tattler_cu_compact``
+   * - Die
+     - 276.912 x 244.35 um (67,663.4 um2)
+     - 250.992 x 244.35 um (61,329.9 um2)
+   * - Spine
+     - x = 94.176 to 182.736 um
+     - x = 94.176 to 156.816 um
+   * - East partitions (``u_simd2``, ``u_simd3``, MY)
+     - x = 182.736 um
+     - x = 156.816 um
+   * - North and south pin centres
+     - x = 96.3 to 180.0 um (north), 115.2 to 178.4 um (south)
+     - x = 94.8 to 156.2 um on both edges
+   * - West pin centres
+     - y = 116.7 to 127.6 um
+     - the same places
+   * - Mean ``sclk`` arrival at the port registers, SS / TT / FF
+     - 353.6 / 266.1 / 217.3 ps
+     - 375.2 / 280.6 / 228.2 ps
+   * - Port registers' spread about the mean, SS
+     - 40.9 ps of 62.5 allowed
+     - 52.2 ps of 62.5 allowed
+   * - Static IR drop of the top, VDD / VSS (estimate)
+     - 0.40 / 0.53%
+     - 0.40 / 0.53%
+   * - Workload power at sign-off (estimate)
+     - 120.3 mW
+     - 120.7 mW
+   * - Standard-cell power of the CU, full load / idle (TT)
+     - 33.94 / 1.98 mW
+     - 34.26 / 2.21 mW
+
+Every port keeps its edge, layer and order along the edge: sign-off holds
+the compact top's ports and pin order to release 1.5's top (``frozen``), so
+a chip's routing to the block keeps its order and only its positions
+change. The pins of the north and south edges were packed into the
+narrower spine by ``scripts/compact_pins.py`` in the released order, each
+layer two tracks apart and clear of the M7 straps. The abstract
+``build/views/tattler_cu_compact/tattler_cu_compact.lef`` gives every
+pin's place. The supply pins are the M9 straps at the same 5.4 um pitch
+and offset from the die's west edge, so a chip's M9 grid meets them as it
+meets release 1.5's top, over a shorter span. The partitions' supply
+current enters the top's M7 straps at a new offset in the east column,
+and the top's drop stays 0.40% (VDD). Its port registers are clocked 50
+ps ahead of the mean arrival, against 40 ps in release 1.5's top, and sit
+further from it within sign-off's window, while the budgets still count
+from the mean.
+
+The figures come from the project build of run R27 and from the release
+run R28. The views are written by ``make views`` under
+``build/views/tattler_cu_compact``.
+
 Releases
 --------
 
@@ -915,7 +984,9 @@ of release 1.2, and its supply straps are 0.27 um shorter at each end
 (R18). Release 1.3 keeps the three levels of release 1.2.1 byte for byte and
 adds the 900 MHz grade (section "900 MHz grade"), whose port budgets are the
 same in picoseconds. These notes give the figures of release 1.2.1, which
-are also those of release 1.3's 800 MHz levels. Within a release, the base top and
+are also those of release 1.3's 800 MHz levels. Release 1.6 keeps release
+1.5's five levels byte for byte and adds the compact top (section "Compact
+top"). Within a release, the base top and
 the ECO'd top differ only in the wake latency, the number of ``sclk`` cycles
 for which a SIMD's clock must have been enabled before the top sends it an
 op or a load row.
@@ -1000,6 +1071,13 @@ op or a load row.
      - 24 cycles
      - in the RTL copy of the 900 MHz grade, from the ECO 1 patches
      - R26
+   * - 1.6
+     - ``6528574``
+     - ``tattler_cu_compact``
+     - 2 cycles
+     - 24 cycles
+     - in the RTL copy of the ECO'd top, from the ECO 1 patches
+     - R28
 
 You build a release from its own commit in a clean checkout with ``make
 signoff``, which writes each level's layout under ``build/LEVEL/final``,

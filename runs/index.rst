@@ -291,6 +291,16 @@ estimates.
      - 0
      - die 61,329.9; cells 4,828.6
      - `R27 compact top <r27_compact_top.rst>`_
+   * - R28
+     - all six, release 1.6
+     - release bars, SIGNOFF PASS; views complete
+     - +67.7, +173.2, +173.1, +32.4, +122.1, +162.7 (SS)
+     - 0
+     - +14.8, +18.2, +18.3, +15.2, +18.4, +14.8 (FF)
+     - as R27
+     - 0
+     - as the project build
+     - `R28 release 1.6 <r28_release_1_6.rst>`_
 
 RTL freeze
 ----------

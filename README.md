@@ -8,7 +8,9 @@ fused multiply-add. The top (`tattler_cu`) holds the op buffer, issue and
 scoreboard, the credited load-return staging and the store path. The block is
 built on ASAP7 for 800 MHz and has 36 SRAM macros and 91,592 placed cells,
 with spare cells in both levels for fixes in metal alone. A 900 MHz grade
-(`cu_simd_900`, `tattler_cu_900`) of the same design takes the same slot.
+(`cu_simd_900`, `tattler_cu_900`) of the same design takes the same slot,
+and a compact top (`tattler_cu_compact`) on the same partition layout stacks
+the staging macros in a narrower spine, for a die 9.4% smaller.
 
 ![Routed top level: four partitions beside the spine, op buffer at the north end, load staging at the south end](doc/img/tattler_cu_routed.png)
 
@@ -22,9 +24,28 @@ grade's routed levels are drawn in `doc/img/cu_simd_900_routed.png` and
 `doc/img/tattler_cu_900_routed.png` (R25). `make tree-picture-tattler_cu`
 draws the top's clock tree with the trunk in black and each domain gate's
 branch in its own colour (`doc/img/tattler_cu_tree.png` and
-`doc/img/tattler_cu_900_tree.png`, R25).
+`doc/img/tattler_cu_900_tree.png`, R25). The compact top's routed layout,
+clock tree and global-route maps are in `doc/img/tattler_cu_compact_routed.png`,
+`doc/img/tattler_cu_compact_tree.png` and `doc/img/tattler_cu_compact_maps.png`
+(R27, `make tattler_cu_compact-picture`, `make tree-picture-tattler_cu_compact`,
+`make maps-tattler_cu_compact`).
 
 ## Status
+
+Release 1.6 (commit `6528574`, run R28, from the project build of run R27)
+adds the compact top `tattler_cu_compact`: the ECO'd top's RTL and bench on
+release 1.5's partition layout, with the two staging macros stacked in the
+middle of a 62.64 um spine. Its die is 250.992 x 244.35 um (61,329.9 um2,
+9.4% below release 1.5's top and within the 62,250 um2 target), with the
+same ports on the same edges in the same order. It reads SIGNOFF PASS with
+setup +162.7 ps and hold +14.8 ps, and its CU takes 34.26 mW at full load
+and 2.21 mW in idle (6.4%). Its global route leaves 13 edges over the
+router's adjusted capacity at the staging macros' pin edges, all with free
+tracks, which stays open (below). A clean checkout read SIGNOFF PASS at
+all six levels in `make signoff` and at the release bars, with the five
+levels of release 1.5 equal to R26's checksums byte for byte, the compact
+top equal to the project build's, and the views of all six levels written;
+release 1.5 rebuilt from `9099719` gave R26's checksums (R28).
 
 Both grades are **signed off** and released as release 1.5 (commit
 `9099719`, run R26, from the project build of run R25): the 800 MHz partition `cu_simd`, its top
@@ -86,6 +107,15 @@ met.
 | ECO'd top: setup, hold, throughput | no negative slack, 8000 FMAs per kcycle | +173.1 ps, +18.3 ps, 8000 | R25 | | |
 | ECO'd top: cells added, removed, resized or moved | none (frozen base layers, placement and clock tree) | 0; 4 spares used, 22 nets with new wiring on M2 to M7 | R25 | | |
 | Slot of the 900 MHz grade | ports, pins, pin order and outline of the 800 MHz levels | | | unchanged at both levels (`frozen`) | R25 |
+| Compact top: die area | at most 62,250 um2, aspect at most 1.3, channel at most 12 um | 61,329.9 um2 (250.992 x 244.35 um), aspect 1.03, channel 11.04 um | own check, R27 | | |
+| Compact top: setup at SS in `func`, hold at FF in both modes | at least +20 ps, at least +13.6 ps | +162.7 ps, +14.8 ps | R27 | | |
+| Compact top: flat timing across the hierarchy | no negative slack | +67.7 ps setup, +10.1 ps hold | own check, R27 | | |
+| Compact top: full-load and idle standard-cell power of the CU | at most 35.12 / 2.34 mW, idle share at most 15% | 34.26 / 2.21 mW, 6.4% | own check, R27 | | |
+| Compact top: dispatch to `cmp_done` after a wake, throughput | 24 cycles, 8000 FMAs per kcycle | 24 cycles, 8000 | bench, R27 | | |
+| Compact top: SLVT, IR drop (estimate) | at most 32%; top 1.0%, 2.5% a rail in sum | 0.1% top, 2.0% CU; top 0.40% VDD, 0.53% VSS; sum 1.09% / 1.27% | own check, R27 | | |
+| Compact top: ports | release 1.5's ports, edges and order | unchanged (`frozen`) | R27 | | |
+| Compact top: global route | no overflow | 13 edges over the adjusted capacity, all with free tracks (open) | R27 | | |
+| Compact top: flow's final timing against sign-off's, by class | within 3 ps, or each larger gap explained | hold within 3 ps but for the output budgets (timer's reference arrival), the partition inputs (joined inputs) and the SRAM inputs (3.9 ps, 1.0 ps on sign-off's SPEF); setup gaps close on sign-off's SPEF but for the output budgets | `make correlation-tattler_cu_compact`, R27 | | |
 
 The figures marked R25 come from the project build of release 1.5, from
 which a clean checkout of the release commit is rebuilt in the release run.
@@ -115,6 +145,7 @@ it off from a clean checkout. The repository holds no tags.
 | 1.3 | `2235661` | R22 | release 1.2.1's three levels byte for byte, and the 900 MHz grade `cu_simd_900` and `tattler_cu_900` in the same slot |
 | 1.4 | `22817ca` | R24 | all five levels laid out again with lower standard-cell power at both grades, in release 1.3's slot, with the ECO'd top made again in metal alone |
 | 1.5 | `9099719` | R26 | domain gates on the top's clock tree and stronger clock gates at both grades, every power target met, in release 1.3's slot, with the ECO'd top made again in metal alone |
+| 1.6 | `6528574` | R28 | release 1.5's five levels byte for byte, and the compact top `tattler_cu_compact` on the same partition layout, 9.4% smaller |
 
 Run R11 rebuilt release 1.0 with `make signoff NUM_CORES=6` (SIGNOFF PASS at
 both levels, own checks 7 of 7), then ran `signoff run signoff/NAME.toml
@@ -252,8 +283,46 @@ of every level, the scatter measured again on the new tree, a picture of
 each top's tree by domain gate, and all four power targets of release 1.4
 met at both grades with every guard held.
 
+Closed in release 1.6: the compact top (design review, rows C1 to C5 of
+its section), with the width derived before layout and judged in ten
+trials, the outline check failing above 62,250 um2 (seen on a 66.96 um
+spine and on release 1.5's top), the outline script's M7 strap count
+corrected without moving release 1.5's outline, every target of the
+compact top met but the global-route overflow, and release 1.5 rebuilt to
+R26's checksums.
+
 Open or weak:
 
+- The compact top's global route leaves 13 gcell edges over the router's
+  adjusted capacity, all with free tracks, where the specification's
+  trial rule asks for none (pending list). They lie on M6 at the staging
+  macros' pin edges. A taller port band under a density cap, the macros
+  off the middle with their pin edges kept free, a wider gap between them,
+  more router passes and widths from 58.32 to 64.80 um gave 13 to 37
+  edges, and the detailed router leaves no violation (R27).
+- The compact top's flat hold across the hierarchy reads +10.1 ps (FF,
+  `func`), against +14.8 ps for the top alone and +15.2 ps at release
+  1.5's top. Its worst paths are the `disp_op` port inputs, whose budget
+  the flat check counts from a partition register's clock arrival (205.8
+  ps) where sign-off counts from the mean at the port registers (228.2
+  ps). Its port registers use 52.2 ps of the 62.5 ps window about the mean
+  arrival, after the 50 ps ask that took its idle power under the target
+  (R27).
+- One landing-check run of release 1.6's work stopped in sign-off's mutant
+  runs of the ECO'd top, which could not start a bench script ("Text file
+  busy") while the machine was loaded; the next run on a clean clone passed
+  all 17 steps in 17.6 minutes. The check was not changed.
+- A top laid out without `make signoff` needs its partition's views
+  first (`make cu_simd-final cu_simd-views tattler_cu-final`). Without
+  them the top's flow takes the partition's placement model, and the top's
+  placement check stopped on 16 unconstrained endpoints when release 1.5
+  was first rebuilt so in R28.
+- A level's views read its sign-off folder, which a `--release` run of
+  that level empties when it starts. In R28, `make views` started beside
+  the first release run stopped at once; the views were then written level
+  by level, each after its level's release run, and `make views` found all
+  six complete. Run `make views` after `make signoff`, or after the release
+  run of each level, never beside one.
 - The first release run of the ECO'd top stopped on a full disk, and the
   two levels after it did not start; all three passed when run again after
   scratch builds were removed (R26). A release run with every level needs
@@ -328,10 +397,12 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make place` | the partition through placement |
 | `make tattler_cu-place` | the top through placement |
 | `make ci` | the partition through global placement and the equivalence proof |
-| `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks, then the ECO'd top from the routed top, its sign-off and own checks, then the 900 MHz grade (`make signoff-grade_900`) |
+| `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks, then the ECO'd top from the routed top, its sign-off and own checks, then the 900 MHz grade (`make signoff-grade_900`), then the compact top with its own checks |
 | `make tattler_cu_eco1-eco` | the ECO stage alone: patch, synthesize, compare, rewire the spares and route the changed nets of the routed top |
 | `make tattler_cu_eco1-timing-stop` | shows the ECO stage stopping on a timing miss, at a margin of 1,000 ps |
 | `make own-checks-grade_900` | the own checks on the 900 MHz grade, with its simulations at 1.110 ns |
+| `make own-checks-tattler_cu_compact` | the own checks on the compact top, its die-area rule included |
+| `make maps-LEVEL` | routing demand with the router's overflow boxes and placement density of a routed level (`MAPS_REGION`, `MAPS_REPORT_REGIONS`) |
 | `python3 scripts/own/idle_power.py` | the idle-power check alone, with the power of both windows by group, level and unit (`power_groups.json`, tabled by `scripts/power_table.py`) |
 | `make stage-paths-LEVEL STAGE=4_cts` | the worst setup and hold paths of each path class at a stage (`3_place` or `4_cts`) |
 | `make class-tables-LEVEL STAGE=4_cts` | the worst setup at SS and hold at FF of each path class with the sign-off constraints of each mode, after the tree (`4_cts`) or on the final layout (`6_final`), and the flow's own worst paths with `scan_en` free |
@@ -344,7 +415,7 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make die-shapes-LEVEL` | checks that no shape of the final DEF, GDS or abstract lies past the die (`make signoff` runs it for each level) |
 | `make slot-LEVEL` | checks the final DEF's die, ports, pin shapes and pin order against release 1.3's (`flow/slot`, written by `scripts/slot.py`; `make signoff` runs it for each level) |
 | `make signoff SIGNOFF_RECORD=1` | the same, recording each level's main figures in `runs/signoff.csv` after a change that moves them |
-| `make views` | the hand-off views of each level under `build/views/`, after `make signoff` |
+| `make views` | the hand-off views of each level under `build/views/`, after `make signoff` and not beside a `--release` run, which empties the sign-off folder that they read |
 | `make cell-counts` | the placed cells of each routed level and of the whole CU |
 
 Runs repeat exactly at a fixed thread count. The layouts of releases 1.2,
