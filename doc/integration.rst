@@ -133,7 +133,10 @@ Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
 and fast corners. The block was timed with 38 ps of setup uncertainty and
 8 ps of hold uncertainty on both clocks, which must cover the jitter of your
 clock sources. In shift mode you must drive both clocks from one source, in
-phase, because the block times them there as one synchronous pair.
+phase, because the block times them there as one synchronous pair. In
+functional mode you can stop both clocks together in any cycle and start them
+again without a reset (see "Standard-cell power" for when ``sclk`` may stop
+alone).
 
 The block has its own clock trees. The mean arrival below is the insertion
 delay from the clock pin to the level's own registers, averaged over the
@@ -790,8 +793,9 @@ register, the clock control, the store path's output queue and the four
 top SRAMs, and the ``ld_data`` input path, which toggles with the pins. The
 gates open by themselves in the cycle after a dispatch handshake, after
 ``ld_valid`` or at a reset, so your power manager needs no signal for them
-and sees no extra latency. ``pm_idle`` keeps its meaning: the CU is idle
-and may have its ``sclk`` stopped at the chip level as before.
+and sees no extra latency. ``pm_idle`` does not wait for replies to the
+CU's load requests, so stop its ``sclk`` only while ``pm_idle`` is high and
+your memory pipeline holds no request of the CU.
 
 SRAM-based estimates
 --------------------

@@ -330,13 +330,15 @@ Configuration
 
 A ``CONFIG`` to register 0 or 2 is carried out by the top. It waits at the head
 of the input buffer until every earlier op of its wave has completed, then
-writes the register and completes in the next cycle without a fault. It is
-carried out whether or not its wave's SIMD is enabled.
+writes the register and completes without a fault (see "Dispatch and
+queues" for the cycle of its ``cmp_done`` pulse). It is carried out whether
+or not its wave's SIMD is enabled.
 
 A ``CONFIG`` to register 1 travels through its wave's queue like any op. When
 it issues, the allocation of its wave takes the value, and the op passes the
 SIMD as a ``NOP`` and completes without a fault. A value above 32 faults and
-leaves the allocation unchanged. A ``CONFIG`` to any register from 3 to 31
+leaves the allocation unchanged. A change of the allocation leaves every
+VGPR's contents as they are. A ``CONFIG`` to any register from 3 to 31
 faults and changes nothing.
 
 A wave with an allocation of 0 is not resident.
@@ -366,17 +368,25 @@ every op behind it.
      - every earlier op of its wave has completed
      - ``cmp_done`` and ``cmp_fault`` pulse for the wave, and nothing is queued
    * - Any other op
-     - its wave's queue holds fewer than 16 ops
+     - its wave's queue holds fewer than 16 ops, and the op buffer is free of
+       refill reads for the write (see *Tattler-CU rebanked memory map*, "Op
+       buffer"), so ``disp_ready`` can fall while every queue has room
      - the op joins the tail of its wave's queue
+
+An op of the first two rows completes without joining a queue. Its
+``cmp_done`` pulse comes in the cycle after it leaves the input buffer: two
+cycles after its dispatch handshake at the earliest, and one cycle after the
+``cmp_done`` of the last earlier op of its wave.
 
 "Earlier op of its wave" counts every op of that wave that has left the input
 buffer before it and not yet completed. The enable mask decides only whether
 new ops join a queue. Ops already queued or in a SIMD when their SIMD is
 disabled still issue, run and complete normally.
 
-Each wave has a queue of 16 ops in the op buffer and a head-op register that
-holds the oldest queued op. An op that joins an empty queue goes straight into
-the head-op register. The order of ops in a queue is the dispatch order.
+Each wave has a queue of 16 ops, the oldest of which waits in the wave's
+head-op register and the others in the op buffer. An op that joins an empty
+queue goes straight into the head-op register. The order of ops in a queue is
+the dispatch order.
 
 Issue
 -----
@@ -437,7 +447,8 @@ The top keeps a 32-bit pending-load mask for each wave. A non-faulting
 ``LOAD`` sets the bit of its destination at issue. The bit clears when the last
 row of the returned data has been written (the cycle of the ``cmp_load``
 event). While the bit is set, no op of that wave that names the register, as a
-source or as its destination, can issue.
+source or as its destination, can issue, unless the op faults at the
+allocation check, which is never held.
 
 Store and load requests
 -----------------------
@@ -480,10 +491,12 @@ Load return
 -----------
 
 The sender holds a credit count, which is 0 while ``srst_n`` is low. After
-``srst_n`` rises, ``ld_credit`` pulses 64 times, once per cycle, giving the
-sender 64 credits. The sender spends one credit for each row that it sends with
-``ld_valid`` high, and gets one back for each later ``ld_credit`` pulse. A row
-sent without a credit is lost and the design's behaviour is undefined.
+``srst_n`` rises, ``ld_credit`` pulses 64 times, once per cycle, starting in
+the third cycle after ``srst_n`` rises, giving the sender 64 credits. A credit
+for a staging read in those cycles makes the run one cycle longer. The sender
+spends one credit for each row that it sends with ``ld_valid`` high, and gets
+one back for each later ``ld_credit`` pulse. A row sent without a credit is
+lost and the design's behaviour is undefined.
 
 ``ld_valid`` is ignored while ``srst_n`` is low. Each row is registered at the
 south edge and written into the 64-entry staging FIFO in the next cycle. An
@@ -491,7 +504,10 @@ incoming row always gets the staging memory's port, and the drain engine reads
 the oldest row only in a cycle with no incoming write. The drain writes the
 row into the owning SIMD over 8 cycles, one 64-bit row per cycle, as soon as
 that SIMD's clock is awake and the SIMD accepts rows. ``ld_credit`` pulses when
-the row's entry is read from the staging memory.
+the row's entry is read from the staging memory. ``cmp_load`` pulses at most
+452 cycles after the cycle in which the row arrives, plus 89 cycles for each
+row ahead of it in the staging FIFO, whether its SIMD is awake or not (see
+*Tattler-CU specification*, "Load return latency").
 
 Replies may return in any order. Each non-faulting ``LOAD`` gets exactly one
 reply with its wave and destination. The memory pipeline discards every reply
@@ -511,9 +527,15 @@ which one held:
 - it is enabled and one of its waves is resident.
 
 The CU is idle when every SIMD's clock is off, the input buffer, every queue,
-the staging FIFO, every gather buffer and the output queue are empty. The idle
-flag is registered in the ``sclk`` domain, passes a two-flop synchronizer into
-the ``refclk`` domain and is registered once more as ``pm_idle``.
+the staging FIFO, every gather buffer and the output queue are empty. The CU
+can be idle while replies to its load requests are still to come. Each row is
+written when it arrives. The idle flag is registered in the ``sclk`` domain,
+passes a two-flop synchronizer into the ``refclk`` domain and is registered
+once more as ``pm_idle``. The flag rises at the edge that opens cycle
+L + H + 2, where H is the hysteresis and L is the cycle of the last
+``cmp_done`` or ``cmp_load`` pulse of a SIMD's work, or later while the top
+still holds an op, row or request. ``pm_idle`` rises at the third ``refclk``
+edge after that edge.
 ``pm_idle_count`` increments by one, modulo 2^32, at each ``refclk`` edge at
 which ``pm_idle`` is high.
 
@@ -568,7 +590,10 @@ a cycle in which ``srst_n`` is low never counts, on either side, and
 ``ld_valid`` is ignored then. ``disp_ready``, ``st_valid`` and ``ld_credit``
 come straight from registers, so they are low from the first edge at which
 ``srst_n`` is sampled low until the reset ends, and may still be high in the
-cycle in which ``srst_n`` first falls. The first cycle after ``srst_n`` rises, a row
+cycle in which ``srst_n`` first falls. ``cmp_done``, ``cmp_fault`` and
+``cmp_load`` come from registers behind the top's reset register, so they can
+still pulse in the cycle after that edge, and are 0 from the next edge until
+the reset ends. The first cycle after ``srst_n`` rises, a row
 may arrive on ``ld_*`` only if a credit has been returned, and ``disp_ready``
 rises in the second cycle.
 

@@ -6,8 +6,8 @@ decoded wave instructions from the sequencer and runs them on four SIMD
 partitions of two FP32/INT32 lanes each. It writes returned load data into the
 register files and sends store data and load requests toward the memory
 pipeline. The block is built on ASAP7 for 800 MHz with 36 SRAM macros, and
-the GPU places 96 copies of it. Its routed layout holds 93,641 placed cells
-(R10), against an early estimate of about 110,000. Release 1.3 adds a 900 MHz
+the GPU places 96 copies of it. Its routed layout holds 90,626 placed cells
+(R25), against an early estimate of about 110,000. Release 1.3 adds a 900 MHz
 grade in the same slot (see "900 MHz speed grade").
 
 Everything that can be seen at the ports is specified in *Tattler-CU
@@ -32,14 +32,14 @@ Levels and names
      - ``u_simd0`` to ``u_simd3``, hardened once
      - 14,796 (R08)
      - 24,000
-     - 16,257 (R08)
+     - 15,661 (R25)
      - 8 x ``fakeram7_128x64`` (VGPR banks)
    * - Top
      - ``tattler_cu``
      - one
      - 21,114 of its own (R10)
      - 14,000 of its own
-     - 28,613 of its own (R10)
+     - 27,982 of its own (R25)
      - 2 x ``fakeram7_128x64`` (op buffer), 2 x ``fakeram7_64x256`` (load
        staging)
    * - Compute unit
@@ -47,7 +47,7 @@ Levels and names
      - four partitions and the top
      - 80,298
      - about 110,000
-     - 93,641
+     - 90,626 (R25)
      - 36
 
 The planned sizes are those of synthesis. The early estimates came before
@@ -58,8 +58,9 @@ the first synthesis and are kept for comparison. The top's synthesis gave
 Placed cells are the standard cells of the routed layout, including the
 buffers of placement, clock tree and hold repair, and without fill, decap and
 tap cells. Sign-off counts them the same way. With tap cells the compute unit
-has 103,811 cells, and with fill and decap cells as well 274,140. ``make
-cell-counts`` prints these counts from the routed databases.
+has 100,789 cells, and with fill and decap cells as well 271,476 (R29, on the
+layouts of R25). ``make cell-counts`` prints these counts from the routed
+databases.
 
 The partition is smaller than the estimate, because ``LANES`` is 2 and two
 lanes hold less logic than the estimate assumed. ``LANES`` can only be 1 or
@@ -68,11 +69,11 @@ fixed by the interface (head-op registers, gather buffers, output queue,
 staging tags and the load-return register), and every ASAP7 flop has only an
 inverted output, so each bit costs a flop and an inverter before any logic.
 Clock gating of that storage already took the top from 29,980 to 21,147
-cells (R04). From synthesis to routing, port buffers, the clock tree, timing
-repair and hold buffers add about 1,500 cells to the partition and 7,500 to
-the top (about 2,700 hold buffers in R10). The whole compute unit thus places
-about 15% fewer cells than the estimate, and neither level was padded or cut
-to meet it.
+cells (R04). In R10, port buffers, the clock tree, timing repair and hold
+buffers added about 1,500 cells to the partition and 7,500 to the top from
+synthesis to routing (about 2,700 hold buffers). The whole compute unit
+places about 18% fewer cells than the estimate (R25), and neither level was
+padded or cut to meet it.
 
 Each level has its own sign-off configuration, which includes the
 specification's locked limits for that level. The lane count is the parameter
@@ -271,6 +272,53 @@ no incoming write and writes it into the owning SIMD over ``lw_*``, 64 bits
 per cycle, once that SIMD is awake. ``ld_credit`` returns one staging entry
 per pulse.
 
+Load return latency
+~~~~~~~~~~~~~~~~~~~
+
+The bound on a row's ``cmp_load`` in *Tattler-CU interface* ("Load return")
+follows from the drain and the bank order. Let the row arrive in cycle
+``a`` with ``k`` rows ahead of it in the staging FIFO. A 64-bit row at the
+head of a partition's load queue is written within 10 cycles: it wins its
+bank half over operand reads once it has waited 8 cycles, and loses it to a
+write-back at most once more, because consecutive write-backs alternate
+halves (the load wait proof, ``make load-wait-proof``). Each cycle after
+``a`` up to the pulse is spent on one of the items below, so the pulse comes
+at most 452 + 89k cycles after ``a``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Spent on
+   * - 1
+     - The row's own write into the staging memory
+   * - k + 1
+     - Staging reads of the rows ahead and of the row
+   * - 8k + 16
+     - Sends on ``lw_*``: at most 8 of the row that the drain is sending when
+       the row arrives, 8 for each row ahead and 8 of the row itself
+   * - 80k + 360
+     - Sends held by ``lw_ready``, and the wait of the row's last 64-bit row
+       behind its queue: in each such cycle a 64-bit row waits at the head of
+       a partition's queue, and at most 36 + 8k of them can, 20 already in
+       the partitions' queues and port registers, 8 of the row that the drain
+       is sending, 8k of the rows ahead and 8 of the row, each for at most 10
+       cycles
+   * - 63
+     - Reads put off by later rows, which take the port first; the sender
+       holds at most 63 credits beside the row's and the ones that the reads
+       ahead return
+   * - 6
+     - Sends held until the SIMDs of the rows in the staging FIFO are awake,
+       which they are 7 cycles after the row arrives at the latest (5 with
+       the ECO'd wake latency)
+   * - 2
+     - The last 64-bit row's port register in the partition
+   * - 3
+     - ``lw_done`` and the completion register
+   * - 452 + 89k
+     - In all
+
 Store path
 ~~~~~~~~~~
 
@@ -312,9 +360,11 @@ edge at the earliest.
 
 If you dispatch an op into a CU whose SIMDs are all asleep, its ``cmp_done``
 pulse is sampled exactly 26 ``sclk`` cycles after the edge that samples its
-dispatch handshake. The op reads no operands, because a SIMD sleeps only with
-no enabled resident wave, so each of its rows takes one cycle. The cycles are
-spent as follows.
+dispatch handshake, unless an op of another wave of the same SIMD becomes
+eligible in the same cycle and the round robin takes it first, which adds 8
+cycles. The op reads no operands, because a SIMD sleeps only with no enabled
+resident wave, so each of its rows takes one cycle. The cycles are spent as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -343,10 +393,11 @@ spent as follows.
 
 The figure follows the wake latency cycle for cycle. The read parity toggles
 on the partition's clock, so it stands still while the SIMD sleeps. It is 0
-when the clock stops after a reset, or after a retirement followed by an even
-hysteresis, and row 0 then waits one cycle. After an odd hysteresis the wait
-falls away and the pulse comes one cycle earlier. After a load row or a change
-of the enable mask, either can happen. The testbench checks this figure at
+when the clock stops after a reset, or when the SIMD's last activity was a
+retirement and the hysteresis is even, and row 0 then waits one cycle. When
+the last activity was a retirement and the hysteresis is odd, the wait falls
+away and the pulse comes one cycle earlier. When a load row's write or a
+change of the enable mask came after the last retirement, either can happen. The testbench checks this figure at
 every wake that it can predict from its own traffic and the hysteresis it
 configured, and reports it from the idle test. It also checks the bank bound,
 and that in functional mode a gated clock never rises while its enable
@@ -358,7 +409,9 @@ the counter still runs to 4, so the change is one decode per SIMD. The first
 op after a wake is taken at the second edge of the partition's clock, one
 edge after the first that the gate passes, which leaves one cycle of margin.
 It reaches a bank at the fifth edge at the earliest, and the figure above is
-then 24 cycles. The change is made as an ECO on the routed top of release
+then 24 cycles, again unless an op of another wave of the same SIMD becomes
+eligible in the same cycle and the round robin takes it first, which adds 8
+cycles. The change is made as an ECO on the routed top of release
 1.0.1, from the patches in ``eco/``. Release 1.2 makes the same change from
 the same patches in metal alone, on the spare cells of its own top (see
 "Spare cells"). *Tattler-CU integration notes* ("Releases") says how each

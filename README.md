@@ -6,7 +6,7 @@ partitions (`cu_simd`, hardened once and placed four times), each with two
 FP32/INT32 lanes, banked VGPR files in eight 128x64 SRAMs and a four-stage
 fused multiply-add. The top (`tattler_cu`) holds the op buffer, issue and
 scoreboard, the credited load-return staging and the store path. The block is
-built on ASAP7 for 800 MHz and has 36 SRAM macros and 91,592 placed cells,
+built on ASAP7 for 800 MHz and has 36 SRAM macros and 90,626 placed cells (R25),
 with spare cells in both levels for fixes in metal alone. A 900 MHz grade
 (`cu_simd_900`, `tattler_cu_900`) of the same design takes the same slot,
 and a compact top (`tattler_cu_compact`) on the same partition layout stacks
