@@ -216,6 +216,20 @@ spares-final-$(1): $$($(1)_DIR)/final/$(1).gds $$($$($(1)_SPARES_FROM)_DIR)/gp_c
 	$(PYTHON) scripts/check_spares_final.py --placed $$($$($(1)_SPARES_FROM)_DIR)/gp_checks/$$($(1)_SPARES_FROM).def \
 		--final $$($(1)_DIR)/final/$(1).def
 
+# Spare cells of the final layout with their dont_touch flags, for the
+# floorplan rules on the final DEF (own checks)
+.PHONY: spare-listing-final-$(1)
+spare-listing-final-$(1): $$($(1)_DIR)/final_spares/spares.tsv
+
+$$($(1)_DIR)/final_spares.stamp: $$($(1)_DIR)/final/$(1).gds FORCE
+	$(STAMP) $$@ $$($(1)_RESULTS)/6_final.odb flow/common/spare_listing.tcl
+
+$$($(1)_DIR)/final_spares/spares.tsv: $$($(1)_DIR)/final_spares.stamp
+	mkdir -p $$(@D)
+	SPARES_DB=$$($(1)_RESULTS)/6_final.odb SPARES_OUT=$$@ $(PNR_EXE) -exit -no_splash -threads 1 \
+		flow/common/spare_listing.tcl > $$(@D)/spares.log 2>&1 || { tail -5 $$(@D)/spares.log; exit 1; }
+	grep "^spare listing:" $$(@D)/spares.log
+
 # Worst paths by class at a stage of the flow (STAGE is 3_place or 4_cts)
 STAGE ?= 4_cts
 .PHONY: stage-paths-$(1)
@@ -343,14 +357,16 @@ cell-counts:
 
 # Own checks of the targets that sign-off does not measure
 .PHONY: own-checks signoff views
-own-checks:
+own-checks: $(cu_simd_DIR)/final_spares/spares.tsv $(tattler_cu_DIR)/final_spares/spares.tsv
 	$(PYTHON) scripts/own/run_all.py
 
 # The same checks on the ECO'd top, with its changed RTL and bench
 .PHONY: own-checks-tattler_cu_eco1
-own-checks-tattler_cu_eco1:
+own-checks-tattler_cu_eco1: $(cu_simd_DIR)/final_spares/spares.tsv $(tattler_cu_eco1_DIR)/final_spares/spares.tsv \
+		$(tattler_cu_eco1_DIR)/eco/used_spares.txt
 	$(PYTHON) scripts/own/run_all.py --design designs/tattler_cu_eco1.json \
 		--top-netlist $(tattler_cu_eco1_DIR)/final/tattler_cu_eco1.v --top-def $(tattler_cu_eco1_DIR)/final/tattler_cu_eco1.def \
+		--top-spares $(tattler_cu_eco1_DIR)/final_spares/spares.tsv --top-used-spares $(tattler_cu_eco1_DIR)/eco/used_spares.txt \
 		--top-report $(REAL_BUILD)/signoff/tattler_cu_eco1/report.json \
 		--flat-netlists $(REAL_BUILD)/signoff/cu_simd/layout/final.v $(REAL_BUILD)/signoff/tattler_cu_eco1/layout/final.v \
 		--top-spef '$(REAL_BUILD)/signoff/tattler_cu_eco1/parasitics/{corner}.spef' \
@@ -359,10 +375,11 @@ own-checks-tattler_cu_eco1:
 # The same checks on the compact top, with the ECO'd RTL and bench and the
 # compact top's die area target
 .PHONY: own-checks-tattler_cu_compact
-own-checks-tattler_cu_compact:
+own-checks-tattler_cu_compact: $(cu_simd_DIR)/final_spares/spares.tsv $(tattler_cu_compact_DIR)/final_spares/spares.tsv
 	$(PYTHON) scripts/own/run_all.py --design designs/tattler_cu_eco1.json \
 		--top-netlist $(tattler_cu_compact_DIR)/final/tattler_cu_compact.v \
 		--top-def $(tattler_cu_compact_DIR)/final/tattler_cu_compact.def \
+		--top-spare-plan flow/tattler_cu_compact/spares.tcl --top-spares $(tattler_cu_compact_DIR)/final_spares/spares.tsv \
 		--top-report $(REAL_BUILD)/signoff/tattler_cu_compact/report.json \
 		--flat-netlists $(REAL_BUILD)/signoff/cu_simd/layout/final.v $(REAL_BUILD)/signoff/tattler_cu_compact/layout/final.v \
 		--top-spef '$(REAL_BUILD)/signoff/tattler_cu_compact/parasitics/{corner}.spef' \
@@ -371,8 +388,10 @@ own-checks-tattler_cu_compact:
 
 # The same checks on the 900 MHz grade, at its period
 .PHONY: own-checks-grade_900
-own-checks-grade_900:
+own-checks-grade_900: $(cu_simd_900_DIR)/final_spares/spares.tsv $(tattler_cu_900_DIR)/final_spares/spares.tsv
 	$(grade_900_ENV) $(PYTHON) scripts/own/run_all.py --design designs/tattler_cu_900.json --period-ns 1.110 \
+		--partition-spare-plan $(cu_simd_900_SPARE_PLAN) --top-spare-plan $(tattler_cu_900_SPARE_PLAN) \
+		--partition-spares $(cu_simd_900_DIR)/final_spares/spares.tsv --top-spares $(tattler_cu_900_DIR)/final_spares/spares.tsv \
 		--partition-netlist $(cu_simd_900_DIR)/final/cu_simd_900.v --top-netlist $(tattler_cu_900_DIR)/final/tattler_cu_900.v \
 		--partition-def $(cu_simd_900_DIR)/final/cu_simd_900.def --top-def $(tattler_cu_900_DIR)/final/tattler_cu_900.def \
 		--partition-report $(REAL_BUILD)/signoff/cu_simd_900/report.json \
@@ -382,6 +401,22 @@ own-checks-grade_900:
 		--top-spef '$(REAL_BUILD)/signoff/tattler_cu_900/parasitics/{corner}.spef' \
 		--levels cu_simd_900 tattler_cu_900 --configs flow/cu_simd_900/config.mk flow/tattler_cu_900/config.mk \
 		--work-dir $(REAL_BUILD)/own/grade_900 --log-dir $(REAL_BUILD)/own/grade_900/logs
+
+# The floorplan rules of the own checks, seen to fail on a copy of the final
+# top's DEF with the south pin ld_valid moved from M3 to M4, a layer that the
+# south edge does not allow
+FLOORPLAN_BAD_DIR = $(REAL_BUILD)/own/floorplan_bad
+.PHONY: floorplan-figures-bad
+floorplan-figures-bad: $(tattler_cu_DIR)/final/tattler_cu.gds $(cu_simd_DIR)/final_spares/spares.tsv \
+		$(tattler_cu_DIR)/final_spares/spares.tsv
+	rm -rf $(FLOORPLAN_BAD_DIR) && mkdir -p $(FLOORPLAN_BAD_DIR)
+	awk '/^ *- ld_valid \+ NET ld_valid / {pin = 1} pin && /\+ LAYER M3 / {sub(/LAYER M3/, "LAYER M4"); pin = 0} {print}' \
+		$(tattler_cu_DIR)/final/tattler_cu.def > $(FLOORPLAN_BAD_DIR)/tattler_cu.def
+	test "$$(cmp -l $(tattler_cu_DIR)/final/tattler_cu.def $(FLOORPLAN_BAD_DIR)/tattler_cu.def | wc -l)" = 1
+	if $(PYTHON) scripts/own/floorplan_figures.py --top-def $(FLOORPLAN_BAD_DIR)/tattler_cu.def \
+		> $(FLOORPLAN_BAD_DIR)/check.log 2>&1; then \
+		echo "floorplan rules: passed a top with ld_valid on M4"; exit 1; fi
+	grep "^floorplan_figures: FAIL" $(FLOORPLAN_BAD_DIR)/check.log | grep -o "tattler_cu FAIL pin_layers [^;]*"
 
 # Sign-off of the 900 MHz grade, partition first, then its own checks
 .PHONY: signoff-grade_900
@@ -397,7 +432,7 @@ signoff-grade_900:
 signoff:
 	$(MAKE) signoff-cu_simd cu_simd-views spares-final-cu_simd die-shapes-cu_simd slot-cu_simd
 	$(MAKE) signoff-tattler_cu spares-final-tattler_cu die-shapes-tattler_cu slot-tattler_cu
-	$(MAKE) own-checks
+	$(MAKE) own-checks floorplan-figures-bad
 	$(MAKE) signoff-tattler_cu_eco1 spares-final-tattler_cu_eco1 die-shapes-tattler_cu_eco1 slot-tattler_cu_eco1
 	$(MAKE) own-checks-tattler_cu_eco1
 	$(MAKE) signoff-grade_900

@@ -1228,7 +1228,7 @@ def element_name(element):
 # Rules
 
 class Check:
-    def __init__(self, level, design, library, config, rules, plan=None, spare_listing=None):
+    def __init__(self, level, design, library, config, rules, plan=None, spare_listing=None, used_spares=()):
         self.level = level
         self.design = design
         self.library = library
@@ -1242,6 +1242,8 @@ class Check:
         self.plan = plan
         self.spare_listing = spare_listing
         self.spare_cells = None
+        # Spare gates that an ECO has put to use
+        self.used_spares = set(used_spares)
 
         # Core: a fixed CORE_AREA, else the die less CORE_SPACE
         die = design.die
@@ -2131,8 +2133,17 @@ def rule_spare_ties(check):
     over = [f"{name} drives {count}" for name, count in loads.items() if count > plan.fanout]
     idle = [name for name, count in loads.items() if count == 0]
     untied, driving = [], []
+    names = {gate.name for gate in spares.gate_cells}
+    not_gates = sorted(check.used_spares - names)
+    unused = []
     for gate in spares.gate_cells:
         master = masters[gate.master]
+        if gate.name in check.used_spares:
+            outputs = [netlist.pin_net.get((gate.name, pin)) for pin, item in master.pins.items()
+                       if item.direction == "OUTPUT"]
+            if not any(net is not None and len(check.design.nets[net]) > 1 for net in outputs):
+                unused.append(gate.name)
+            continue
         for pin in check.data_inputs(master):
             if netlist.pin_net.get((gate.name, pin)) not in tie_nets:
                 untied.append(f"{gate.name}/{pin}")
@@ -2149,13 +2160,20 @@ def rule_spare_ties(check):
         problems.append(f"{plural(len(untied), 'gate input')} untied: {listing(untied)}")
     if driving:
         problems.append(f"{plural(len(driving), 'gate output')} in use: {listing(driving)}")
+    if not_gates:
+        problems.append(f"named as used but not spare gates: {listing(not_gates)}")
+    if unused:
+        problems.append(f"named as used with the output open: {listing(unused)}")
     if not spares.ties:
         problems.append("no tie cells")
     if problems:
         return False, "; ".join(problems)
     counts = sorted(loads.values())
+    free = len(spares.gate_cells) - len(check.used_spares)
+    used = (f"; {plural(len(check.used_spares), 'gate')} in use by an ECO ({listing(sorted(check.used_spares))})"
+            if check.used_spares else "")
     return True, (f"{len(spares.ties)} tie cells with {counts[0]} to {counts[-1]} loads (at most {plan.fanout}); "
-                  f"the inputs of {plural(len(spares.gate_cells), 'gate')} tied, their outputs open")
+                  f"the inputs of {plural(free, 'gate')} tied, their outputs open{used}")
 
 
 def rule_spare_listing(check):
@@ -2194,6 +2212,7 @@ def parse_arguments():
     parser.add_argument("--rules", default=str(DEFAULT_RULES), help="targets file")
     parser.add_argument("--spare-plan", help="the level's spare plan (flow/LEVEL/spares.tcl)")
     parser.add_argument("--spares", help="listing of the spare cells (spares.tsv beside the DEF)")
+    parser.add_argument("--used-spares", help="file naming the spare gates that an ECO has put to use, one a line")
     parser.add_argument("--not-applicable", action="append", default=[], metavar="RULE=REASON",
                         help="take RULE out, giving the reason; repeatable")
     return parser.parse_args()
@@ -2239,6 +2258,12 @@ def main():
         if arguments.spares:
             progress(f"reading {arguments.spares}")
             spare_listing = read_listing(arguments.spares)
+        used_spares = []
+        if arguments.used_spares:
+            if not plan:
+                raise Unreadable(f"--used-spares {arguments.used_spares}: no spare plan given (--spare-plan)")
+            progress(f"reading {arguments.used_spares}")
+            used_spares = Path(arguments.used_spares).read_text().split()
 
         progress(f"reading {arguments.config}")
         platform = Path(arguments.platform)
@@ -2269,7 +2294,7 @@ def main():
         if design.name != module:
             raise Unreadable(f"{arguments.def_file}: DESIGN is {design.name}, not {module}")
         progress(f"{len(design.components)} components, {len(design.ports)} pins, {len(design.nets)} nets")
-        check = Check(arguments.level, design, library, config, rules, plan, spare_listing)
+        check = Check(arguments.level, design, library, config, rules, plan, spare_listing, used_spares)
     except (Unreadable, OSError, tomllib.TOMLDecodeError, KeyError, IndexError, ValueError) as error:
         verdict("FAIL", "input", f"cannot read: {error}")
         print(f"floorplan check {arguments.level}: 0 passed, 1 failed")
@@ -2278,6 +2303,7 @@ def main():
     inputs = [arguments.def_file, arguments.config, f"{len(lefs)} LEFs"]
     inputs += [f"spare plan {arguments.spare_plan}"] if plan else []
     inputs += [f"{len(spare_listing)} listed spares"] if spare_listing is not None else []
+    inputs += [f"{len(used_spares)} spares named as used"] if arguments.used_spares else []
     verdict("PASS", "input", ", ".join(inputs))
     for name in names:
         if name in waived:

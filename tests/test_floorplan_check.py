@@ -397,3 +397,36 @@ def test_compact_die_area(limit, word):
     assert lines["die_area"].startswith(word), result.stdout + result.stderr
     assert "140.000 x 133.200 um, 18648.0 um2" in lines["die_area"]
     assert result.returncode == (0 if word == "PASS" else 1)
+
+
+# Spare gates that an ECO has put to use are named to the check, which then
+# wants their outputs in use and judges every other spare as before
+
+def used_spare_case(folder, in_use):
+    """The partition's good case, with spare_grid00_0 untied and driving its
+    own input when in_use, and its listing."""
+    def_file, listing = spare_cases.write_case("cu_simd", folder)
+    if in_use:
+        text = def_file.read_text()
+        assert text.count("( spare_grid00_0 A )") == 1
+        text = text.replace("( spare_grid00_0 A )", "")
+        text = text.replace("END NETS", "    - eco_net ( spare_grid00_0 Y ) ( spare_grid00_0 A ) + USE SIGNAL ;\nEND NETS", 1)
+        def_file.write_text(text)
+    return def_file, listing
+
+
+@pytest.mark.parametrize("in_use, named, word, text", [
+    (True, ["spare_grid00_0"], "PASS", "1 gate in use by an ECO (spare_grid00_0)"),
+    (True, [], "FAIL", "1 gate input untied: spare_grid00_0/A; 1 gate output in use: spare_grid00_0/Y"),
+    (False, ["spare_grid00_0"], "FAIL", "named as used with the output open: spare_grid00_0"),
+    (False, ["u_bank0"], "FAIL", "named as used but not spare gates: u_bank0"),
+])
+def test_used_spares(tmp_path, in_use, named, word, text):
+    def_file, listing = used_spare_case(tmp_path, in_use)
+    used = tmp_path / "used_spares.txt"
+    used.write_text("".join(f"{name}\n" for name in named))
+    result, verdicts = run(def_file, "--spare-plan", str(spare_cases.LEVELS["cu_simd"]["plan"]),
+                           "--spares", str(listing), "--used-spares", str(used))
+    assert verdicts["spare_ties"][0] == word, verdicts["spare_ties"][1]
+    assert text in verdicts["spare_ties"][1], verdicts["spare_ties"][1]
+    assert failures(verdicts) == ({"spare_ties"} if word == "FAIL" else set()), result.stdout

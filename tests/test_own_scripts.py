@@ -465,18 +465,52 @@ def test_power_groups_refuse_a_broken_instance_file(tmp_path):
 
 # Floorplan figures
 
-def test_floorplan_figures_fail_a_wide_channel():
+def floorplan_figures_arguments(folder, top_case):
+    """The partition's good case and a top case, each with its spare cells,
+    plan and listing, judged against targets changed for the top cases' 21
+    chains."""
+    import spare_cases
+    from test_floorplan_check import top_case_rules
     tech = [KIT_LEFS / "asap7_tech_1x_201209.lef", KIT_LEFS / "asap7sc7p5t_28_R_1x_220121a.lef"]
-    arguments = ["--partition-def", FLOORPLAN_CASES / "good.def", "--top-def", FLOORPLAN_CASES / "top_bad.def",
-                 "--partition-config", FLOORPLAN_CASES / "config.mk", "--top-config", FLOORPLAN_CASES / "top_config.mk"]
+    partition_def, partition_spares = spare_cases.write_case("cu_simd", folder / "cu_simd")
+    top_def, top_spares = spare_cases.write_case("tattler_cu", folder / "tattler_cu",
+                                                 base=FLOORPLAN_CASES / top_case)
+    arguments = ["--partition-def", partition_def, "--top-def", top_def,
+                 "--partition-config", FLOORPLAN_CASES / "config.mk", "--top-config", FLOORPLAN_CASES / "top_config.mk",
+                 "--partition-spare-plan", spare_cases.LEVELS["cu_simd"]["plan"],
+                 "--top-spare-plan", spare_cases.LEVELS["tattler_cu"]["plan"],
+                 "--partition-spares", partition_spares, "--top-spares", top_spares, "--rules", top_case_rules()]
     for lef in tech + [KIT_LEFS / "fakeram7_128x64.lef"]:
         arguments += ["--partition-lef", lef]
     for lef in tech + [KIT_LEFS / "fakeram7_128x64.lef", KIT_LEFS / "fakeram7_64x256.lef",
                        FLOORPLAN_CASES / "cu_simd.lef"]:
         arguments += ["--top-lef", lef]
+    return arguments
+
+
+def test_floorplan_figures_pass_the_good_cases(tmp_path):
+    code, verdict = run("floorplan_figures", *floorplan_figures_arguments(tmp_path, "top_good.def"))
+    assert code == 0, verdict
+    assert verdict.startswith("floorplan_figures: PASS cu_simd 22 of 22 rules; tattler_cu 24 of 24 rules; ")
+
+
+def test_floorplan_figures_fail_every_broken_rule(tmp_path):
+    # The top's bad case breaks rules that are figures and rules that are not:
+    # a south pin on M4, a refclk flop on an sclk chain, the refclk chain's end
+    code, verdict = run("floorplan_figures", *floorplan_figures_arguments(tmp_path, "top_bad.def"))
+    assert code == 1
+    for text in ("tattler_cu FAIL partition_channel west channel 13.000 um", "tattler_cu FAIL pin_layers",
+                 "ld_valid (M4, not M3/M5/M7)", "tattler_cu FAIL scan_clocks", "tattler_cu FAIL refclk_chain",
+                 "tattler_cu FAIL synchronizer_ends", "tattler_cu 17 of 24 rules", "cu_simd 22 of 22 rules"):
+        assert text in verdict, verdict
+
+
+def test_floorplan_figures_fail_without_a_spare_listing(tmp_path):
+    arguments = floorplan_figures_arguments(tmp_path, "top_good.def")
+    arguments[arguments.index("--top-spares") + 1] = tmp_path / "none.tsv"
     code, verdict = run("floorplan_figures", *arguments)
     assert code == 1
-    assert "tattler_cu partition_channel west channel 13.000 um" in verdict
+    assert "cannot run: missing spare listing of the final layout" in verdict
 
 
 # IR drop sum

@@ -126,6 +126,12 @@ tattler_cu_eco1-timing-stop: $(tattler_cu_eco1_RESULTS)/5_route.odb
 		echo "eco: the stage did not stop at a margin of $(ECO_STOP_MARGIN) ps"; exit 1; fi
 	grep "misses the margin of $(ECO_STOP_MARGIN) ps" $(tattler_cu_eco1_DIR)/eco/timing_stop.log
 
+# The spare gates that the change puts to use, one a line, for the floorplan
+# rules on the final layout (empty in cell mode)
+$(tattler_cu_eco1_DIR)/eco/used_spares.txt: $(tattler_cu_eco1_DIR)/eco/edits.tcl
+	sed -n 's/^set ::eco_spares \[list \(.*\)\]$$/\1/p' $< | tr -d '{}' | tr ' ' '\n' | sed '/^$$/d' > $@.tmp
+	mv $@.tmp $@
+
 # Small picture of the changed area, with the new cells or the used spares
 # ringed
 ECO_USED_SPARES = $(shell sed -n 's/^set ::eco_spares \[list \(.*\)\]$$/\1/p' $(tattler_cu_eco1_DIR)/eco/edits.tcl 2>/dev/null | tr -d '{}')
