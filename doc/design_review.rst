@@ -145,7 +145,9 @@ names in ``signoff``.
      - Serious
      - The spine is about 80 um wide, with M3 as a third pin layer and at
        most 80% of the free slots used.
-     - Floorplan check (project script in CI) of pin sides and layers, and
+     - Floorplan rules (project script) ``pin_edges`` and ``pin_layers`` on
+       each top: globally placed in CI (``make floorplan-rules-LEVEL``) and
+       final in ``make signoff`` (own check ``floorplan_figures``), and
        global routing with no overflow at the south edge
    * - B5
      - At the fast corner the SRAMs need 50 ps of hold plus 8 ps of

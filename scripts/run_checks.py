@@ -22,7 +22,8 @@ STEPS = {
     "early-cu_simd_900": "make cu_simd_900-checks early-cu_simd_900 NUM_CORES={cores}",
     "early-tattler_cu_900": "make early-tattler_cu_900 NUM_CORES={cores}",
     "early-tattler_cu_compact": "make early-tattler_cu_compact NUM_CORES={cores}",
-    "floorplan-rules": "make floorplan-rules-cu_simd floorplan-rules-cu_simd_900",
+    "floorplan-rules": "make floorplan-rules-cu_simd floorplan-rules-cu_simd_900 floorplan-rules-tattler_cu "
+                       "floorplan-rules-tattler_cu_900 floorplan-rules-tattler_cu_compact",
     "floorplan-shapes-tattler_cu": "make die-shapes-floorplan-tattler_cu NUM_CORES={cores}",
 }
 
