@@ -98,7 +98,7 @@ lib = { slow = "build/cu_simd/views/cu_simd_slow.lib", typical = "build/cu_simd/
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_clock_control.idle"]
-reason = "the idle flag is a level that changes at most once per hysteresis period"
+reason = "the idle flag is a registered level status, and refclk may miss a pulse of it shorter than its period, which only undercounts idle time"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -25,7 +25,7 @@ source [file join [file dirname [info script]] .. common clock_gate_sizes.tcl]
 # mean arrival. Their data comes at the mean arrival with a hold budget of
 # 0, so a late leaf there costs hold buffers on every bit of the bus. The
 # tree builds the advance as skew, and sign-off keeps these registers
-# within 30 ps of the mean.
+# within 5% of the period of the mean (62.5 ps, 55.5 ps at 900 MHz).
 set port_inputs [get_ports {disp_valid disp_op[*] ld_valid ld_wave[*] ld_vgpr[*] ld_data[*] st_ready}]
 set ::port_registers {}
 foreach pin [get_fanout -from $port_inputs -endpoints_only -flat] {
