@@ -1126,7 +1126,10 @@ Rebuilding
      - Writes the hand-off views of every level under ``build/views/``
    * - ``make own-checks``
      - Runs the project's own checks, among them the scan shift check with
-       each chain's length and the sum of the IR drops
+       each chain's length, the sum of the IR drops, and every floorplan and
+       scan rule of the final partition and top (pin sides and layers,
+       keep-outs, orientation, chains and their clocks and ends, routing
+       layers, spares)
    * - ``make cell-counts``
      - Prints the placed cells of each routed level and of the whole CU
 

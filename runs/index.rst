@@ -301,6 +301,16 @@ estimates.
      - 0
      - as the project build
      - `R28 release 1.6 <r28_release_1_6.rst>`_
+   * - R29
+     - all six, floorplan and scan rules on every final top
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS; own floorplan rules pass at all six
+     - as R28
+     - 0
+     - as R28
+     - as R27
+     - 0
+     - as the project build
+     - `R29 floorplan rules <r29_floorplan_rules.rst>`_
 
 RTL freeze
 ----------

@@ -47,6 +47,14 @@ levels of release 1.5 equal to R26's checksums byte for byte, the compact
 top equal to the project build's, and the views of all six levels written;
 release 1.5 rebuilt from `9099719` gave R26's checksums (R28).
 
+After release 1.6 the own checks judge every floorplan and scan rule (pin
+sides and layers, keep-outs, orientation, chains with their clocks and ends,
+routing layers, spares) on each final partition and top, and the landing
+checks on the three tops that they place. A clean checkout of `08147cf`
+read SIGNOFF PASS at all six levels in `make signoff`, with every rule met
+on each final layout and all twelve GDS and DEF files equal to release
+1.6's (R29).
+
 Both grades are **signed off** and released as release 1.5 (commit
 `9099719`, run R26, from the project build of run R25): the 800 MHz partition `cu_simd`, its top
 `tattler_cu` and the ECO'd top `tattler_cu_eco1` (wake latency 2 cycles,
@@ -93,6 +101,7 @@ met.
 | Slot against release 1.3 | die, ports, pin shapes and pin order unchanged | unchanged at all three levels | `make slot-LEVEL`, R25 | unchanged at both levels | R25 |
 | Top aspect ratio | at most 1.3 | 1.13 | R25 | 1.13 | R25 |
 | Channel between partitions | at most 12 um | 11.04 um | R25 | 11.04 um | R25 |
+| Floorplan and scan rules of the final layouts (pin sides and layers, keep-outs, orientation, chains and their clocks and ends, routing layers, spares) | every rule of the level | 22 of 22 partition, 24 of 24 top and ECO'd top | own check, R29 | 22 of 22, 24 of 24 | own check, R29 |
 | SLVT share | at most 32% a level and over the CU | 2.9% partition, 0.0% top, 2.0% of the CU | own check, R25 | 5.5%, 0.1%, 3.8% | own check, R25 |
 | Full-load standard-cell power of the CU | release 1.5: at most 35.6 mW, 40.1 mW at 900 MHz, and no rise above release 1.4 | 33.94 mW (release 1.4: 35.72 mW, R24), met | own check, R25 | 39.55 mW (release 1.4: 41.16 mW, R24), met | own check, R25 |
 | Idle standard-cell power of the CU | release 1.5: at most 4.01 mW, 4.83 mW at 900 MHz | 1.98 mW (release 1.4: 4.37 mW, R24), met | own check, R25 | 2.37 mW (release 1.4: 5.82 mW, R24), met | own check, R25 |
@@ -108,6 +117,7 @@ met.
 | ECO'd top: cells added, removed, resized or moved | none (frozen base layers, placement and clock tree) | 0; 4 spares used, 22 nets with new wiring on M2 to M7 | R25 | | |
 | Slot of the 900 MHz grade | ports, pins, pin order and outline of the 800 MHz levels | | | unchanged at both levels (`frozen`) | R25 |
 | Compact top: die area | at most 62,250 um2, aspect at most 1.3, channel at most 12 um | 61,329.9 um2 (250.992 x 244.35 um), aspect 1.03, channel 11.04 um | own check, R27 | | |
+| Compact top: floorplan and scan rules of the final layout | every rule of the level | 25 of 25 | own check, R29 | | |
 | Compact top: setup at SS in `func`, hold at FF in both modes | at least +20 ps, at least +13.6 ps | +162.7 ps, +14.8 ps | R27 | | |
 | Compact top: flat timing across the hierarchy | no negative slack | +67.7 ps setup, +10.1 ps hold | own check, R27 | | |
 | Compact top: full-load and idle standard-cell power of the CU | at most 35.12 / 2.34 mW, idle share at most 15% | 34.26 / 2.21 mW, 6.4% | own check, R27 | | |
@@ -291,6 +301,13 @@ corrected without moving release 1.5's outline, every target of the
 compact top met but the global-route overflow, and release 1.5 rebuilt to
 R26's checksums.
 
+Closed after release 1.6 (R29): every floorplan and scan rule judged on the
+final layout of each top and partition in `make signoff` (own check
+`floorplan_figures`, seen to fail on a copy of the final top's DEF with a
+south pin on M4, `make floorplan-figures-bad`) and on the three tops that the
+landing checks place, with the ECO'd top's four used spare gates named to
+the check; the delivered layouts break no rule.
+
 Open or weak:
 
 - The compact top's global route leaves 13 gcell edges over the router's
@@ -393,11 +410,11 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: model and script tests, bench, coverage and mutants of each configuration (the ECO'd top's and both 900 MHz levels' too), the load-row wait proof, the domain proof and its failing case, the partition through global placement with its equivalence proof, early sign-off of every level, floorplan rules of both partitions, the top's floorplan checked for shapes past the die |
+| `make test` | the landing checks: model and script tests, bench, coverage and mutants of each configuration (the ECO'd top's and both 900 MHz levels' too), the load-row wait proof, the domain proof and its failing case, the partition through global placement with its equivalence proof, early sign-off of every level, floorplan and scan rules of both partitions and of the three tops that it places, the top's floorplan checked for shapes past the die |
 | `make place` | the partition through placement |
 | `make tattler_cu-place` | the top through placement |
 | `make ci` | the partition through global placement and the equivalence proof |
-| `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks, then the ECO'd top from the routed top, its sign-off and own checks, then the 900 MHz grade (`make signoff-grade_900`), then the compact top with its own checks |
+| `make signoff` | every level from RTL to GDS, the whole sign-off of each, then the own checks (every floorplan and scan rule of the final partition and top among them) and their failing case, then the ECO'd top from the routed top, its sign-off and own checks, then the 900 MHz grade (`make signoff-grade_900`), then the compact top with its own checks |
 | `make tattler_cu_eco1-eco` | the ECO stage alone: patch, synthesize, compare, rewire the spares and route the changed nets of the routed top |
 | `make tattler_cu_eco1-timing-stop` | shows the ECO stage stopping on a timing miss, at a margin of 1,000 ps |
 | `make own-checks-grade_900` | the own checks on the 900 MHz grade, with its simulations at 1.110 ns |
@@ -411,6 +428,8 @@ Verilator, SymbiYosys, Python 3 with pytest, and the sign-off command
 | `make tree-picture-LEVEL` | a picture of a routed top's clock tree by domain gate (`doc/img/tattler_cu_tree.png`) |
 | `make spare-plan-LEVEL` | writes the level's spare mix (`flow/LEVEL/spare_mix.tcl`) from its synthesized netlist |
 | `make floorplan-rules-LEVEL` | the floorplan check on the globally placed level, spare groups and shapes past the die included |
+| `make floorplan-figures-bad` | shows the own floorplan check failing on a copy of the final top's DEF with the south pin `ld_valid` moved to M4 (`make signoff` runs it) |
+| `make spare-listing-final-LEVEL` | the final layout's spare cells with their dont_touch flags, which the own floorplan check reads |
 | `make spares-final-LEVEL` | checks that every spare and tie cell of the final layout has the master, place and orientation it had after global placement (`make signoff` runs it for each level) |
 | `make die-shapes-LEVEL` | checks that no shape of the final DEF, GDS or abstract lies past the die (`make signoff` runs it for each level) |
 | `make slot-LEVEL` | checks the final DEF's die, ports, pin shapes and pin order against release 1.3's (`flow/slot`, written by `scripts/slot.py`; `make signoff` runs it for each level) |
