@@ -301,10 +301,24 @@ $(1)_EARLY ?= $$($(1)_DIR)/gp_checks/$(1).def
 early-$(1): $$($(1)_EARLY)
 	signoff run signoff/$(1).toml --early $$($(1)_EARLY) -j $(NUM_CORES) --out $(REAL_BUILD)/ci/early-$(1)
 
-floorplan-rules-$(1): $$($(1)_DIR)/gp_checks/passed
-	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$($(1)_DIR)/gp_checks/$(1).def \
+floorplan-rules-$(1): $$($(1)_DIR)/gp_rules/spares.tsv
+	$(PYTHON) scripts/check_floorplan.py --level $(1) --def $$($(1)_DIR)/gp_rules/$(1).def \
 		--config flow/$(1)/config.mk --platform $(PLATFORM_DIR) $$(foreach lef,$$(call level_lefs,$(1)),--lef $$(lef)) \
-		--spare-plan $$(or $$($(1)_SPARE_PLAN),flow/$(1)/spares.tcl) --spares $$($(1)_DIR)/gp_checks/spares.tsv
+		--spare-plan $$(or $$($(1)_SPARE_PLAN),flow/$(1)/spares.tcl) --spares $$($(1)_DIR)/gp_rules/spares.tsv
+
+# The globally placed level's DEF and spare listing, which the floorplan
+# rules judge without the layout checks: a top placed on the partition's
+# placement model, as in the landing checks, has no timing through the
+# partitions' scan outputs, which its layout checks would report
+$$($(1)_DIR)/gp_rules.stamp: $$($(1)_RESULTS)/3_3_place_gp.odb FORCE
+	$(STAMP) $$@ $$($(1)_RESULTS)/3_3_place_gp.odb flow/common/spare_listing.tcl
+
+$$($(1)_DIR)/gp_rules/spares.tsv: $$($(1)_DIR)/gp_rules.stamp
+	mkdir -p $$(@D)
+	SPARES_DB=$$($(1)_RESULTS)/3_3_place_gp.odb SPARES_OUT=$$@ SPARES_DEF=$$(@D)/$(1).def \
+		$(PNR_EXE) -exit -no_splash -threads 1 flow/common/spare_listing.tcl > $$(@D)/spares.log 2>&1 \
+		|| { tail -5 $$(@D)/spares.log; exit 1; }
+	grep "^spare listing:" $$(@D)/spares.log
 
 LEVELS += $(1)
 endef

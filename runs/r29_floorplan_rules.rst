@@ -147,7 +147,8 @@ The failing case:
   floorplan_figures: FAIL tattler_cu FAIL pin_layers 1 signal pin on other layers: ld_valid (M4, not M3/M5/M7) (given); cu_simd 22 of 22 rules; tattler_cu 23 of 24 rules
 
 The landing checks' step on the globally placed levels
-(``python3 scripts/run_checks.py floorplan-rules``):
+(``python3 scripts/run_checks.py floorplan-rules``) in the project's build,
+where the partitions' views exist:
 
 ::
 
@@ -157,6 +158,30 @@ The landing checks' step on the globally placed levels
   floorplan check tattler_cu_900: 24 passed, 0 failed, 0 not applicable
   floorplan check tattler_cu_compact: 25 passed, 0 failed, 0 not applicable
   === floorplan-rules: PASS in 15 s
+
+The first landing run on a clean clone of ``d5d5c0b`` (``.ci/run`` with an
+empty HOME) failed in that step, 16 of 17 steps passing in 25.6 minutes.
+The step then asked for the top's layout checks at global placement, and
+there the top is placed on the partition's placement model, which has no
+timing through the partitions' scan outputs:
+
+::
+
+  check: constraints  FAIL Warning: There are 16 unconstrained endpoints.
+  === floorplan-rules: FAIL (exit 2) in 28 s
+
+The rules need only the placed DEF and the spare listing, so
+``make floorplan-rules-LEVEL`` now writes both straight from the globally
+placed database (``build/LEVEL/gp_rules``) and leaves the layout checks to
+their own targets, as before for the tops. In the same clone:
+
+::
+
+  floorplan check cu_simd: 22 passed, 0 failed, 0 not applicable
+  floorplan check cu_simd_900: 22 passed, 0 failed, 0 not applicable
+  floorplan check tattler_cu: 24 passed, 0 failed, 0 not applicable
+  floorplan check tattler_cu_900: 24 passed, 0 failed, 0 not applicable
+  floorplan check tattler_cu_compact: 25 passed, 0 failed, 0 not applicable
 
 Cell counts
 -----------

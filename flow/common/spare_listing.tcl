@@ -1,5 +1,6 @@
-# Spare cells of a routed level with their dont_touch flags, which the DEF
-# does not carry, in the listing that the floorplan rules read
+# Spare cells of a placed or routed level with their dont_touch flags, which
+# the DEF does not carry, in the listing that the floorplan rules read, and
+# the level's DEF when SPARES_DEF names it
 
 set database $::env(SPARES_DB)
 set out $::env(SPARES_OUT)
@@ -26,3 +27,8 @@ if {$count == 0} {
 }
 file rename -force $out.tmp $out
 puts "spare listing: $count spare and tie cells of [$block getName]"
+
+# The DEF beside it, when asked for
+if {[info exists ::env(SPARES_DEF)]} {
+    write_def $::env(SPARES_DEF)
+}
