@@ -107,11 +107,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
 
-# Checks on the partitions' clock gates, which look inside the design and so
-# run as a bench of their own, for mutants and coverage only
+# Checks on the partitions' clock gates, which look inside the design, and on
+# the cycle of the first load credit after each reset, which the design's
+# bench does not pin, run as a bench of their own, for mutants and coverage
+# only
 [[extra_bench]]
 top = "tattler_cu_tb"
-files = ["build/grade_900/source/tb/*.sv", "build/grade_900/source/tb/internal/partition_clock_checks.sv"]
+files = ["build/grade_900/source/tb/*.sv", "build/grade_900/source/tb/internal/partition_clock_checks.sv", "tests/bench/load_credit_checks.sv"]
 inc = ["build/grade_900/source/tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=config", "+test=idle", "+test=random +seed=1", "+test=reset_sclk"]

@@ -944,6 +944,12 @@ def reset_sclk_case(memory):
     case.memory_latency(150, 250, reorder=True)
     case.st_ready(30)
 
+    # srst_n in the run of 64 credits after the power-up reset: ld_credit is
+    # low from the first edge at which srst_n is sampled low
+    case.reset(4, sclk_cycles=8)
+    case.pause(20)
+    case.resume()
+
     # srst_n at its minimum length in mid-traffic, with rows offered during it
     case.reset(180, sclk_cycles=8, junk_rows=True)
     traffic(case, ops=8)
@@ -1003,6 +1009,17 @@ def reset_sclk_case(memory):
         case.quiet()
         case.mark(MARK_RATE_CHECK)
         release_all(case)
+
+    # srst_n in the run of 64 credits after a reset, while load rows arrive
+    # with no latency and the staging FIFO reads them between the credits
+    case.memory_latency(0, 0)
+    case.reset(0, sclk_cycles=8)
+    case.resume()
+    case.reset(30, sclk_cycles=8)
+    traffic(case, waves=(0, 5, 10, 15), loads=3, ops=2)
+    case.resume()
+    traffic(case, waves=(0, 5, 10, 15), loads=2, ops=2)
+    release_all(case)
     case.end()
     return case
 
