@@ -104,7 +104,12 @@ names in ``signoff``.
        reset with ``srst_n``. ``ld_valid`` is ignored during reset, and the
        credits are returned after it.
      - ``+test=reset_sclk`` and ``+test=reset_both``, with ``srst_n`` in mid-traffic, the bench's sender
-       reset with it, and a row in the first cycle after
+       reset with it, and a row in the first cycle after. ``+test=reset_sclk``
+       also resets twice in the run of 64 credits, where the bench
+       wants ``ld_credit`` low from the first edge at which ``srst_n`` is
+       sampled low, and the extra
+       bench's credit check wants the first credit in the third cycle after
+       ``srst_n`` rises
    * - L5
      - With no phase relation between the clocks in shift mode, paths from
        ``scan_in`` and ``scan_en`` into the ``refclk`` chain are untimed

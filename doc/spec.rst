@@ -881,11 +881,21 @@ run is named by its plusargs.
    * - ``+test=reset_sclk``
      - ``srst_n`` alone in mid-traffic with long-latency loads outstanding,
        while the partitions are gated, and a transfer in the first cycle
-       after
+       after; ``srst_n`` in the run of 64 credits after the power-up reset,
+       and again after a reset while load rows arrive with no latency, where
+       the bench wants ``ld_credit`` low from the first edge at which
+       ``srst_n`` is sampled low
    * - ``+test=reset_ref``
      - ``refrst_n`` alone in mid-traffic
    * - ``+test=reset_both``
      - Both resets together at their minimum lengths
+
+The bench accepts a first credit after a reset in any of the 8 cycles after
+``srst_n`` rises. A check of the project's own pins it to the third cycle,
+after every reset of at least 8 cycles, in the extra bench that sign-off's
+coverage and mutant checks run with the partitions' clock checks
+(``+test=config``, ``+test=idle``, ``+test=random +seed=1`` and
+``+test=reset_sclk``). The extra bench does not count at a release.
 
 Beside the ``signoff`` command, short scripts of the project run a scan shift
 simulation through each chain, a short four-state simulation in which no

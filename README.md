@@ -385,6 +385,13 @@ Open or weak:
   checks run as an extra bench, which does not count at a release. The
   partition's load-row wait mutant is shown equivalent by `make
   load-wait-proof` and by sign-off's own analysis.
+- The bench accepts the first load credit after a reset in any of the 8
+  cycles after `srst_n` rises, where the interface places it in the third.
+  `tests/bench/load_credit_checks.sv` pins it to the third cycle in the same
+  extra bench, so a credit return that starts a cycle early is caught by
+  coverage and mutants, not at a release. `+test=reset_sclk` also resets
+  twice within the 64 credits, where the bench wants `ld_credit` low from
+  the first edge at which `srst_n` is sampled low (R30).
 - The top carries 2,317 hold buffers at 800 MHz and 3,137 at 900 MHz
   (R25), most of them on the registers behind the input ports, and the
   count moves by a thousand between rebuilds.
