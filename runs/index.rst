@@ -311,6 +311,16 @@ estimates.
      - 0
      - as the project build
      - `R29 floorplan rules <r29_floorplan_rules.rst>`_
+   * - R30
+     - all six, load credits across a reset in the bench
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS (lock not applicable there, ``signoff lock`` passes in the project); the new bench resets and check fail on the credit reset fault
+     - as R28
+     - 0
+     - as R28
+     - as R27
+     - 0
+     - as the project build
+     - `R30 load credits across a reset <r30_load_credit_reset.rst>`_
 
 RTL freeze
 ----------

@@ -308,6 +308,14 @@ south pin on M4, `make floorplan-figures-bad`) and on the three tops that the
 landing checks place, with the ECO'd top's four used spare gates named to
 the check; the delivered layouts break no rule.
 
+Closed after release 1.6 (R30): `+test=reset_sclk` resets twice within the
+run of 64 load credits, and the extra bench pins the first credit to the
+third cycle after `srst_n` rises. A copy whose credit counter is cleared
+only when `srst_n` and the top's reset register are both low fails
+`+test=reset_sclk`, and the new check fails every extra run on it. A clean checkout read SIGNOFF PASS at all six
+levels in `make signoff`, with the layouts equal to release 1.6's; the lock
+check did not apply in that checkout's folder and passes in the project.
+
 Open or weak:
 
 - The compact top's global route leaves 13 gcell edges over the router's
